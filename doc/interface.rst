@@ -1,0 +1,505 @@
+Erice-BPU interface specification
+=================================
+
+This is what the fetch side, the branch unit and software see of Erice-BPU,
+at the ports of ``bpu_top`` and in its registers, and what the top sees of
+each ``bpu_part``. It is complete enough to verify the design from. The
+behaviour behind it is in the Erice-BPU specification.
+
+Cycle n is the ``clk`` period that ends with rising edge n. A transfer on a
+valid/ready port happens at an edge where both are high. Valid-only ports
+transfer at every edge where valid is high.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, low active, asynchronous assertion
+   * - ``req_valid``
+     - in
+     - 1
+     - a fetch block is presented
+   * - ``req_thread``
+     - in
+     - 1
+     - its thread
+   * - ``req_pc``
+     - in
+     - [47:5]
+     - its 32-byte aligned address
+   * - ``req_slot_valid``
+     - in
+     - [3:0]
+     - conditional branches present, by slot
+   * - ``req_slot_offset``
+     - in
+     - [19:0]
+     - byte offset of slot s in bits [5s+4:5s]
+   * - ``pred_valid``
+     - out
+     - 1
+     - a prediction is delivered
+   * - ``pred_id``
+     - out
+     - [5:0]
+     - its block ID {thread, sequence}
+   * - ``pred_dir``
+     - out
+     - [3:0]
+     - predicted direction of each valid slot (0 for an invalid slot)
+   * - ``pred_taken``
+     - out
+     - 1
+     - the block ends at a taken slot
+   * - ``pred_slot``
+     - out
+     - [1:0]
+     - that slot (0 when ``pred_taken`` is low)
+   * - ``upd_valid``
+     - in
+     - 1
+     - an update is offered
+   * - ``upd_ready``
+     - out
+     - 1
+     - an update can be accepted
+   * - ``upd_id``
+     - in
+     - [5:0]
+     - block ID of the update
+   * - ``upd_pc``
+     - in
+     - [47:5]
+     - the block's address, as requested
+   * - ``upd_slot_offset``
+     - in
+     - [19:0]
+     - the block's offsets, as requested
+   * - ``upd_slot_valid``
+     - in
+     - [3:0]
+     - slots that executed and are trained
+   * - ``upd_taken``
+     - in
+     - [3:0]
+     - their outcomes
+   * - ``fl_valid``
+     - in
+     - 1
+     - a flush is offered
+   * - ``fl_ready``
+     - out
+     - 1
+     - a flush can be accepted
+   * - ``fl_id``
+     - in
+     - [5:0]
+     - block ID to return to
+   * - ``fl_slot``
+     - in
+     - [1:0]
+     - last slot of that block that executed
+   * - ``fl_taken``
+     - in
+     - 1
+     - its outcome
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register port clock, 10 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - register port reset, low active, asynchronous assertion
+   * - ``cfg_req``
+     - in
+     - 1
+     - access request (four-phase)
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - [7:0]
+     - byte address; bits [1:0] are ignored
+   * - ``cfg_wdata``
+     - in
+     - [31:0]
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - access done
+   * - ``cfg_rdata``
+     - out
+     - [31:0]
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - [9:0]
+     - chain inputs: [2p+1:2p] partition p, [8] top ``clk``, [9] top ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - [9:0]
+     - chain outputs, in the same order
+
+All inputs are sampled at the rising edge of their clock and all outputs
+leave registers. The top has no path from an input to an output that does
+not pass a register.
+
+Request and prediction
+----------------------
+
+A request presented in cycle t that is served produces ``pred_valid`` in
+cycle t+3, with the block ID, the directions and the end slot. Block IDs are
+given out per thread in order: the sequence is 0 after a core reset and
+counts up by one for every prediction of that thread, wrapping at 32. After a
+flush of block ``fl_id`` the thread's next ID is ``fl_id`` + 1.
+
+A request is not served, and gives no prediction, when
+
+* the core is in reset, or in the two cycles after its release (see Resets);
+* it has the same thread as the request served in the previous cycle. It is
+  dropped and sets ``STATUS.alternation`` (sticky);
+* its thread has a flush accepted in the same cycle. It is squashed, with no
+  status;
+* its thread had a flush accepted one to three cycles before. It is dropped
+  and sets ``STATUS.restore`` (sticky).
+
+A served request is also squashed, with no prediction, when a flush of its
+thread is accepted while it is in its second or third cycle (S1 or S2).
+
+The prediction follows the Erice-BPU specification, sections Slots, end slot
+and history shifts, Hashes and Prediction, against the tables as described
+under Collisions below.
+
+The fetch side must keep these rules, which the testbench checks by
+assertion:
+
+* Threads alternate: no thread in two consecutive cycles.
+* At most 32 blocks per thread are in flight, counted from the prediction to
+  the last update or flush that names the block.
+* No request of a flushed thread in the three cycles after the flush is
+  accepted.
+
+Update
+------
+
+``upd_ready`` is a register output. It is low in reset and during the
+clearing walk, for one cycle at each aging step, and in the cycle after a
+flush and an update are accepted together. An update may name a block only
+from the cycle after its prediction was delivered. Its table and base writes
+land at the edge that ends cycle a+6 for acceptance in cycle a, or a+7 when a
+flush was accepted in cycle a too. Training follows the Erice-BPU
+specification, section Update.
+
+Flush
+-----
+
+``fl_ready`` is a register output. It is low in reset, during the clearing
+walk, and in the four cycles after an accepted flush. A flush may name a
+block only from the cycle after its prediction was delivered. The slot-valid
+mask used for the flush's own shift is the block's, as requested; ``fl_slot``
+counts as executed whether or not its mask bit is set. After the restore the
+thread's history, folds, shift total and next block ID are as if the block
+had been predicted with the flush's outcome.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - prediction read and update write on one set (tagged tables)
+     - Base revision: a request presented in cycle t sees every write that
+       lands at an edge up to the end of cycle t. Final revision: it sees
+       every write that lands up to the end of cycle t+2, whole entries, and
+       nothing later.
+   * - prediction read and update write on one base row
+     - Both revisions: the request in cycle t sees writes that land up to
+       the end of cycle t.
+   * - two updates writing one entry
+     - Both write, in acceptance order; the later one stands. Entries of
+       other slots in the row are untouched.
+   * - update and flush accepted in one cycle
+     - The flush reads the checkpoint and metadata first; the update reads a
+       cycle later and its writes land a cycle later. ``upd_ready`` is low in
+       the next cycle.
+   * - update and flush naming one block
+     - Independent. The update trains from the prediction-time snapshot and
+       the flush restores the thread; neither changes what the other sees.
+   * - checkpoint or metadata read and write of one ID in one cycle
+     - Cannot happen: an update or flush may name a block only from the
+       cycle after its prediction left, and the row is written at the edge
+       that ends the prediction cycle.
+   * - request and flush of one thread in one cycle
+     - The request is squashed.
+   * - aging step and update
+     - The aging step takes an update slot; ``upd_ready`` is low in that
+       cycle.
+   * - update or flush offered during the clearing walk
+     - Not accepted until the walk ends.
+
+Resets
+------
+
+Core reset (``rst_n``)
+  Asserts asynchronously and releases through a two-flop synchroniser. Let
+  cycle F be the third cycle whose ending edge samples ``rst_n`` high. The
+  request presented in cycle F is the first one served. The clearing walk
+  runs in cycles F to F+127. Requests presented in cycles F to F+126 see no
+  tagged hit and read every base counter as 01; from F+127 on they see the
+  cleared tables. ``upd_ready`` and ``fl_ready`` are first high in cycle
+  F+128. While ``rst_n`` is low, and until cycle F, ``pred_valid``,
+  ``upd_ready`` and ``fl_ready`` are low and no request is served. A core
+  reset clears histories, folds, shift totals, block IDs, all registers of
+  the register map and the pipelines, and stops any register access in
+  progress without an acknowledge.
+
+Register port reset (``cfg_rst_n``)
+  Returns the ``cfg_clk`` side of the handshake to idle: ``cfg_ack`` low.
+  The core side drops its acknowledge when it sees the request fall. The
+  predictor, its registers and its counters are untouched.
+
+Register port
+-------------
+
+The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It then lowers
+``cfg_req`` and waits for ``cfg_ack`` to fall before the next access. For a
+read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. ``cfg_ack`` is low
+while the core is in reset; a request held high across a core reset is served
+once the core is out of reset, with the data of the registers after the
+reset. A write performed by the core just before a core reset may be
+performed again after it.
+
+.. list-table:: Register map (32-bit, in the ``clk`` domain)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - rw
+     - 0x3
+     - [0] ``tagged_enable``, [1] ``update_enable``, [2] ``age_enable``
+   * - 0x04
+     - ``AGE_PERIOD``
+     - rw
+     - 0
+     - [15:0] cycles between aging steps; 0 stops aging
+   * - 0x08
+     - ``STATUS``
+     - r, w1c
+     - 0
+     - [0] ``alternation`` (sticky), [1] ``restore`` (sticky),
+       [2] ``walk_done`` (read-only)
+   * - 0x0C
+     - ``PRED_COUNT``
+     - r, w clears
+     - 0
+     - predictions delivered
+   * - 0x10
+     - ``UPDATE_COUNT``
+     - r, w clears
+     - 0
+     - updates accepted
+   * - 0x14
+     - ``MISPREDICT_COUNT``
+     - r, w clears
+     - 0
+     - updates with at least one executed slot mispredicted
+   * - 0x18
+     - ``FLUSH_COUNT``
+     - r, w clears
+     - 0
+     - flushes accepted
+   * - 0x1C
+     - ``ALLOC_COUNT``
+     - r, w clears
+     - 0
+     - entries allocated
+   * - 0x20
+     - ``REVISION``
+     - r
+     - see fields
+     - [7:0] revision (1 base, 2 final), [11:8] tables per partition
+
+Other addresses read as 0 and ignore writes. Unused bits read as 0. The
+counters are 32 bits and wrap. A counter counts an event in the cycle it
+happens, and a read returns the value of the cycle in which the core performs
+it. Aging steps are not counted.
+
+Partition ports
+---------------
+
+The top drives every ``bpu_part`` input from its own registers, except
+``s2_end``, which leaves the slot chain. The cycle column names the stage in
+which the value is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - synchronised core reset, synchronous, low active
+   * - ``hist_len``
+     - in
+     - [10T-1:0]
+     - static
+     - history length of local table j in [10j+9:10j]
+   * - ``s1_valid``
+     - in
+     - 1
+     - S1
+     - a request is in S1
+   * - ``s1_thread``
+     - in
+     - 1
+     - S1
+     - its thread
+   * - ``s1_idx_hash``
+     - in
+     - [6:0]
+     - S1
+     - index hash
+   * - ``s1_tag_hash``
+     - in
+     - [11:0]
+     - S1
+     - tag hash
+   * - ``s1_slot_valid``
+     - in
+     - [3:0]
+     - S1
+     - slot-valid mask
+   * - ``s1_slot_offset``
+     - in
+     - [19:0]
+     - S1
+     - slot offsets
+   * - ``s1_taps``
+     - in
+     - [4T-1:0]
+     - S1
+     - bit 4j+i is h[L(j)-1-i] of the thread in S1
+   * - ``s2_id``
+     - in
+     - [5:0]
+     - S2
+     - block ID of the request in S2, for the checkpoint write
+   * - ``s2_end``
+     - in
+     - [4:0]
+     - S2, late
+     - end slot one-hot (bit 4: no taken slot); all zero keeps the folds and
+       writes no checkpoint
+   * - ``match_hit``
+     - out
+     - [3:0]
+     - S2, early
+     - per slot, some local table hits
+   * - ``match_dir``
+     - out
+     - [3:0]
+     - S2, early
+     - per slot, the best local hit's direction
+   * - ``prov_hit``, ``prov_table``, ``prov_way``, ``prov_ctr``, ``prov_u``
+     - out
+     - [3:0], [11:0], [3:0], [11:0], [3:0]
+     - S3
+     - per slot, the best local hit: local table (3 bits), way, counter,
+       useful bit
+   * - ``alt_hit``, ``alt_dir``
+     - out
+     - [3:0], [3:0]
+     - S3
+     - per slot, the second-best local hit and its direction
+   * - ``ck_rd_valid``, ``ck_rd_flush``, ``ck_rd_id``
+     - in
+     - 1, 1, [5:0]
+     - R
+     - checkpoint read for an update, or for a flush
+   * - ``up_idx_hash``, ``up_tag_hash``, ``up_slot_offset``
+     - in
+     - [6:0], [11:0], [19:0]
+     - R+1
+     - the update's hashes and offsets
+   * - ``cand_valid``
+     - out
+     - [3:0]
+     - R+2
+     - per slot, the checkpoint's allocation candidate is valid
+   * - ``wr_valid``, ``wr_age``, ``wr_age_row``
+     - in
+     - 1, 1, [6:0]
+     - R+3
+     - a write decision, or an aging step of one row
+   * - ``wr_prov``, ``wr_prov_table``, ``wr_prov_way``, ``wr_prov_ctr``, ``wr_prov_u``
+     - in
+     - [3:0], [11:0], [3:0], [11:0], [3:0]
+     - R+3
+     - per slot, write the provider entry here with this counter and useful bit
+   * - ``wr_alloc``, ``wr_alloc_taken``
+     - in
+     - [3:0], [3:0]
+     - R+3
+     - per slot, allocate at the checkpoint's candidate, with this outcome
+   * - ``fs_valid``, ``fs_thread``, ``fs_count``, ``fs_last``, ``fs_taps``
+     - in
+     - 1, 1, [2:0], 1, [4T-1:0]
+     - flush a+4
+     - the flush's own shift: fs_count bits, zeros then ``fs_last``, with
+       the restored history's taps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, [1:0], [1:0]
+     -
+     - two scan chains
+
+R is the cycle in which the checkpoint read address is presented (a+1 for an
+update or flush accepted in cycle a, a+2 for an update delayed by a flush).
+For a flush read the partition loads the thread's folds from the checkpoint
+at the edge that ends R+1. For an update read it forms each table's index
+and each slot's tag from the checkpointed folds and ``up_*`` in R+1, and
+registers them with the candidates. The write decision in R+3 becomes a row
+write per table way that lands at the edge ending R+5, through two register
+stages, which are the pending writes that the final revision forwards. After
+its own reset each partition runs the clearing walk in the same cycles as
+the top and forces ``match_hit``, ``prov_hit``, ``alt_hit`` and the
+candidates off for every request whose S1 falls in the walk.
