@@ -161,9 +161,10 @@ Top ports
      - [9:0]
      - chain outputs, in the same order
 
-All inputs are sampled at the rising edge of their clock and all outputs
-leave registers. The top has no path from an input to an output that does
-not pass a register.
+All inputs are sampled at the rising edge of their clock and every output
+leaves a register, except ``cfg_ack``, which is the acknowledge register
+masked by the core-reset copy in the ``cfg_clk`` domain. The top has no path
+from an input to an output that does not pass a register.
 
 Request and prediction
 ----------------------

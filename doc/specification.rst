@@ -12,6 +12,13 @@ the unit predicts one block per cycle and each thread gets one every second
 cycle. The target is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C,
 5% OCV).
 
+The front end it serves fetches 32-byte blocks for two SMT threads, as
+described in "Zen 5's core analysis on Strix Point" (sections Branch
+Prediction and Clustered Fetch and Decode), and uses a tagged predictor
+behind a fast first level, as "AMD Zen 2 Microarchitecture Overview" (The
+Quick Analysis) describes for the TAGE predictor. Those articles are
+background only.
+
 This document is the plan of record: behaviour, pipeline, memories,
 floorplan and clocking. What is visible at the ports and registers, with the
 outcome of every collision, is in the Erice-BPU interface specification. The

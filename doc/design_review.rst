@@ -1,0 +1,137 @@
+Erice-BPU design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below is a case that fails in the plan as first written, with the
+fix that the specification now carries and the test or run that covers it.
+Findings R12 to R14 came up later, while the specification was written, and
+were checked the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slot 0 hits table 6, way 1, counter 5, in partition 1. The top
+       receives only hit and direction, so it cannot record table, way,
+       counter or alternate, and the tables have no free read cycle at
+       update time.
+     - serious
+     - Each partition sends per slot its best match's table, way, counter
+       and useful bit and its second-best hit and direction, registered and
+       off the loop. The metadata row gains the alternate direction (64
+       bits).
+     - Testbench run ``test=directed``, providers from every partition and
+       both ways checked through predictions against the reference model.
+   * - R2
+     - Block X reads {tag 0x3A1, counter 5}. Block W then allocates
+       {0x1F0, 4} in the same slot. X's masked counter write leaves
+       {0x1F0, 6, 1}.
+     - minor
+     - A provider update writes the whole 16-bit entry with the recomputed
+       tag. Snapshot training is stated in the specification and followed
+       by the model.
+     - Testbench run ``test=directed``, an allocation between a block's
+       prediction and its update.
+   * - R3
+     - Mask 1111 with slot 1 taken: one reading shifts once, another twice.
+     - minor
+     - Each earlier valid not-taken slot shifts a 0, the taken slot shifts a
+       1, and a block with no taken slot shifts a 0 per valid slot.
+     - Testbench run ``test=directed``, every end slot and every mask.
+   * - R4
+     - A request in the first cycle after reset reads row 100 in cycle 2,
+       which the walk clears only in cycle 100. Prediction, folds and
+       history go unknown for good, and updates collide with the walk's
+       writes.
+     - serious
+     - During the walk every tagged hit and candidate is forced off and the
+       base counter reads 01. ``upd_ready`` and ``fl_ready`` stay low until
+       the walk ends. The first served cycle is stated in the interface
+       specification.
+     - Testbench run ``test=core_reset`` (request in cycle F, update
+       offered during the walk); the four-state simulation after reset.
+   * - R5
+     - The core acknowledges at 3.5 ns, ``rst_n`` falls at 10.5 ns, and the
+       register port still raises ``cfg_ack`` at 20 ns with cleared data.
+     - serious
+     - ``cfg_ack`` is masked in the ``cfg_clk`` domain by a synchronised copy
+       of the core reset. The read-data holding register has no reset.
+     - Testbench run ``test=registers``, a core reset in each handshake
+       phase.
+   * - R6
+     - An allocation of {0x2A0, 3, 0} over {0x5C3, 6, 0} meets a read in the
+       same cycle. Forwarding only counter and useful bits gives
+       {0x5C3, 3, 0}, which neither order produces.
+     - serious (final)
+     - Forward the whole 16-bit entry under the pending write's slot mask,
+       ahead of the tag compare. No new pins.
+     - Testbench run ``test=directed`` on the final revision, allocation and
+       provider writes met by reads of the same set in the same and the next
+       cycles.
+   * - R7
+     - The clock gates are closed during reset, so 2 x 768 history bits and
+       the folds leave reset unknown.
+     - minor
+     - The synchronised reset is ORed into every gate enable.
+     - The four-state simulation from reset.
+   * - R8
+     - At 136 x 64 um the macros take 31.2% of the partition, leaving
+       0.094 um2 per cell at 55%. The T = 5 row is 154 um wide.
+     - serious
+     - First outline 146 x 70 um (T = 4), die about 302 x 189 um, and
+       160 x 76 um at T = 5. The final outline is set at RTL freeze from
+       the measured area.
+     - Trial synthesis area and placed utilization, recorded in runs/.
+   * - R9
+     - From the farthest table of one north partition to the fold register
+       of the other: 1,069 ps plus 100 ps skew and 25 ps clock OCV gives
+       1,194 ps.
+     - serious
+     - The budget was derived again (1,060 ps with derates). The skew
+       between partitions on the loop is held to 40 ps by matched branches
+       to inner-end clock pins. Port budgets are 525 ps out and 845 ps in,
+       and SLVT is allowed on the loop.
+     - Placed timing at SS with the loop reported across the hierarchy;
+       skew between partitions measured after the clock tree.
+   * - R10
+     - A candidate that needs the top's choice, delivered back and written
+       with macro setup, takes 1,201 ps.
+     - serious
+     - Candidates are local to each partition. The checkpoint row is
+       registered in S2 and written in S3.
+     - Placed timing report of the checkpoint write paths.
+   * - R11
+     - 768 bits times 8 levels of AO22, a pipeline stage and the thread
+       select make about 7,700 cells, not 6,000.
+     - minor
+     - The top's estimate is 15,700 cells, within the size limit.
+     - Trial synthesis cell count by unit.
+   * - R12
+     - A flush is accepted in cycle a. Its own shift needs the restored
+       history's taps in cycle a+4, but the other thread may be in S1 then,
+       and the S1 tap bus serves that thread.
+     - serious
+     - The flush's own shift has its own tap bus (``fs_taps``) and its own
+       fold update in the partition.
+     - Testbench runs ``test=random``, flushes with the other thread in S1.
+   * - R13
+     - In the final revision an aging step clears the useful bits of row 9.
+       A read of row 9 in the next cycle forwards the aging write's whole
+       entries and sees every tag as 0.
+     - serious (final)
+     - An aging write covers only the useful bits when it is forwarded.
+     - Testbench run ``test=aging`` on the final revision.
+   * - R14
+     - A table entry cleared by the walk holds tag 0. A request whose tag
+       works out to 0 hits it.
+     - minor
+     - No change. The entry is a real entry with a strong not-taken
+       counter, and the model follows the same rule.
+     - Testbench runs ``test=random``, against the model.
