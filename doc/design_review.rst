@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below is a case that fails in the plan as first written, with the
 fix that the specification now carries and the test or run that covers it.
-Findings R12 to R14 came up later, while the specification was written, and
-were checked the same way.
+Findings R12 to R15 came up later, while the specification and the RTL were
+written, and were checked the same way.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,14 @@ were checked the same way.
      - No change. The entry is a real entry with a strong not-taken
        counter, and the model follows the same rule.
      - Testbench runs ``test=random``, against the model.
+   * - R15
+     - A flush accepted in cycle a must squash the thread's request in S2,
+       so ``fl_valid`` (640 ps input delay) gates the end slot, which must
+       leave the top at 745 ps. Synthesis met either this path or the match
+       path, never both.
+     - serious
+     - Only requests in S0 and S1 are squashed. The request in S2
+       completes, its prediction is discarded by the fetch side, and the
+       restore undoes its shift.
+     - Testbench runs ``test=random``, flushes with the thread's request in
+       S2.

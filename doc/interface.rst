@@ -186,7 +186,11 @@ A request is not served, and gives no prediction, when
   and sets ``STATUS.restore`` (sticky).
 
 A served request is also squashed, with no prediction, when a flush of its
-thread is accepted while it is in its second or third cycle (S1 or S2).
+thread is accepted in the cycle after it was presented (its S1). A request
+of that thread presented two cycles before the flush (in its S2) completes:
+its prediction is delivered in cycle a+1 and the fetch side discards it,
+because it follows the flushed block. Its history shift is undone by the
+restore.
 
 The prediction follows the Erice-BPU specification, sections Slots, end slot
 and history shifts, Hashes and Prediction, against the tables as described
@@ -271,8 +275,9 @@ Core reset (``rst_n``)
   runs in cycles F to F+127. Requests presented in cycles F to F+126 see no
   tagged hit and read every base counter as 01; from F+127 on they see the
   cleared tables. ``upd_ready`` and ``fl_ready`` are first high in cycle
-  F+128. While ``rst_n`` is low, and until cycle F, ``pred_valid``,
-  ``upd_ready`` and ``fl_ready`` are low and no request is served. A core
+  F+128. From the first rising edge after ``rst_n`` falls until cycle F,
+  ``pred_valid``, ``upd_ready`` and ``fl_ready`` are low and no request is
+  served. A transfer at that first edge is lost. A core
   reset clears histories, folds, shift totals, block IDs, all registers of
   the register map and the pipelines, and stops any register access in
   progress without an acknowledge.

@@ -368,8 +368,11 @@ difference of the current shift total and the block's, through a pipelined
 shifter shared by both threads, and the flush's own bits then enter as for a
 block. The thread's next block ID is ``fl_id`` + 1.
 
-Requests of the flushed thread in S0, S1 and S2 in the acceptance cycle are
-squashed and give no prediction. The restore completes so that a request of
+Requests of the flushed thread in S0 and S1 in the acceptance cycle are
+squashed and give no prediction. One in S2 completes, because the flush
+arrives 640 ps into the cycle, too late to stop the loop: its prediction is
+delivered and discarded by the fetch side, and the restore undoes its
+shift. The restore completes so that a request of
 that thread is served again from the fourth cycle after acceptance. The flush
 has priority over an update for the checkpoint and metadata read ports.
 
@@ -379,7 +382,7 @@ has priority over an update for the checkpoint and metadata read ports.
    * - cycle
      - work
    * - a
-     - flush accepted; squash of the thread's requests in S0 to S2; next block ID set
+     - flush accepted; squash of the thread's requests in S0 and S1; next block ID set
    * - a+1
      - metadata and checkpoint rows read
    * - a+2

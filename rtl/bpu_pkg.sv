@@ -39,4 +39,19 @@ package bpu_pkg;
     endcase
   endfunction
 
+  // threads, table ways and tagged row
+  localparam int Threads = 2;
+  localparam int Ways = 2;
+  localparam int RowWidth = Slots * EntryWidth;
+
+  // base predictor and update metadata row
+  localparam int ColumnWidth = 5;
+  localparam int BaseWidth = 2;
+  localparam int ProviderWidth = TableWidth + 1 + CounterWidth + 1;
+  localparam int MetaAltLsb = Slots * ProviderWidth;
+  localparam int MetaBaseLsb = MetaAltLsb + Slots;
+  localparam int MetaTotalLsb = MetaBaseLsb + Slots * BaseWidth;
+  localparam int MetaMaskLsb = MetaTotalLsb + ShiftTotalWidth;
+  localparam int MetaWidth = MetaMaskLsb + Slots;
+
 endpackage
