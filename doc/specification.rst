@@ -5,7 +5,7 @@ Erice-BPU is the conditional-branch direction predictor of the server core's
 front end. Every cycle it takes one 32-byte fetch block from the branch target
 buffer, predicts up to four conditional branches in it, and says where the
 block ends. It is a tagged geometric-history predictor: a 2-bit base table
-indexed by address alone, and sixteen tagged tables indexed and tagged by the
+indexed by address alone, and twenty tagged tables indexed and tagged by the
 address hashed with ever longer stretches of the thread's global history. The
 longest table that matches gives the prediction. Two SMT threads alternate, so
 the unit predicts one block per cycle and each thread gets one every second
@@ -49,7 +49,9 @@ Levels and revisions
        pipelines, register port and its clock crossing
 
 T is ``TablesPerPartition`` in ``bpu_pkg``, planned at 4 and allowed from 3
-to 5. Partition p holds global tables p*T to p*T+T-1, so ``u_part3`` holds
+to 5. Trial synthesis at T = 4 gave far fewer cells than planned (about
+47,000 in all for the base revision against about 90,000 placed), so T is
+set to 5, the setting that comes nearest. The run records give the figures. Partition p holds global tables p*T to p*T+T-1, so ``u_part3`` holds
 the longest histories. Each table's history length reaches the partition as a
 10-bit tie-off (``hist_len``), so all four copies are one netlist. The lengths
 are a geometric series from 6 to 640, rounded:
@@ -273,7 +275,8 @@ models do not match the macros' pins.
      - 1 at the top
      - 64 bits per block ID
 
-With T = 4 this is 40 macros in the partitions and 5 at the top, 45 in all.
+With T = 5 this is 48 macros in the partitions and 5 at the top, 53 in all
+(45 at the planned T = 4).
 
 Tagged entry
   Slot s of a row sits in bits [16s+15:16s]: tag in [16s+15:16s+4], counter
@@ -475,8 +478,9 @@ Floorplan
 First estimate, before RTL freeze. The final outline is set at RTL freeze
 from the measured final-revision area at 55% partition utilization.
 
-The die is a landscape 1.6:1 rectangle, about 302 x 189 um. Four partitions
-of about 146 x 70 um stand in two rows with 10 um channels. A top strip about
+The die is a landscape 1.6:1 rectangle, about 330 x 206 um at T = 5 (302 x
+189 um at T = 4). Four partitions of about 160 x 76 um (146 x 70 um at T =
+4) stand in two rows with 10 um channels. A top strip about
 39 um high runs along the whole south edge, its height set by the top's
 upright 33.6 um macros. Top-level wires may cross partitions only on M7,
 which is vertical, so every partition has its pins on its south edge: the

@@ -1,7 +1,7 @@
 package bpu_pkg;
 
   // sizing
-  localparam int TablesPerPartition = 4;
+  localparam int TablesPerPartition = 5;
   localparam int Partitions = 4;
   localparam int Tables = TablesPerPartition * Partitions;
   localparam int Slots = 4;

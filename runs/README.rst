@@ -1,0 +1,29 @@
+Runs
+====
+
+One line per run that decided something. Times are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, unless a record
+says otherwise. Figures that rest on the typical-only SRAM views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and revision
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - both levels, both revisions, T = 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - partition 1,068 (base), 1,325 (final)
