@@ -363,7 +363,8 @@ Partition ports
 ---------------
 
 The top drives every ``bpu_part`` input from its own registers, except
-``s2_end``, which leaves the slot chain. The cycle column names the stage in
+``s2_end``, which leaves the slot chain, and ``s1_taps`` and ``fs_taps``,
+which pass a thread select after the history registers. The cycle column names the stage in
 which the value is valid.
 
 .. list-table::

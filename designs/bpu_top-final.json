@@ -1,0 +1,97 @@
+{
+  "top": "bpu_top",
+  "files": [
+    "rtl/bpu_pkg.sv",
+    "rtl/rev/final/bpu_rev_pkg.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/part_checkpoint.sv",
+    "rtl/part_compare.sv",
+    "rtl/part_fold.sv",
+    "rtl/part_forward.sv",
+    "rtl/part_match.sv",
+    "rtl/part_table.sv",
+    "rtl/part_update.sv",
+    "rtl/part_walk.sv",
+    "rtl/bpu_part.sv",
+    "rtl/top_base.sv",
+    "rtl/top_choice.sv",
+    "rtl/top_config.sv",
+    "rtl/top_config_port.sv",
+    "rtl/top_event_counter.sv",
+    "rtl/top_flush.sv",
+    "rtl/top_history.sv",
+    "rtl/top_metadata.sv",
+    "rtl/top_pc_hash.sv",
+    "rtl/top_request.sv",
+    "rtl/top_update.sv",
+    "rtl/bpu_top.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bpu_tb",
+    "files": [
+      "tb/bpu_model_pkg.sv",
+      "tb/bpu_bench_pkg.sv",
+      "tb/bpu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "flow": {
+    "config": "flow/bpu_top.mk",
+    "sdc": [
+      "constraints/bpu_top.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "tb/bpu_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "bpu_part"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_blocks_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
+}

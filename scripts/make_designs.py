@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Writes designs/<level>-<revision>.json from the RTL and bench file lists.
+
+The design descriptions are generated: run `make designs` after adding or
+removing a source file, and commit the result with this script.
+"""
+import glob
+import json
+import os
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
+BENCH_FILES = ["tb/bpu_model_pkg.sv", "tb/bpu_bench_pkg.sv", "tb/bpu_tb.sv"]
+BENCH_RUNS = [
+    "+test=workload",
+]
+
+
+def sources(pattern):
+    return sorted(os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, pattern)))
+
+
+def part_files(revision):
+    return (["rtl/bpu_pkg.sv", f"rtl/rev/{revision}/bpu_rev_pkg.sv"]
+            + sources("rtl/sram_*.sv")
+            + ["rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv"]
+            + sources("rtl/part_*.sv")
+            + ["rtl/bpu_part.sv"])
+
+
+def top_only_files():
+    return sources("rtl/top_*.sv") + ["rtl/bpu_top.sv"]
+
+
+def design(level, revision):
+    bench = {
+        "top": "bpu_tb",
+        "files": BENCH_FILES,
+        "inc": [],
+        "data": [],
+        "seconds": 40,
+        "plusargs": BENCH_RUNS,
+    }
+    common = {
+        "inc": [],
+        "spec": "doc/specification.rst",
+        "model": "tb/bpu_model_pkg.sv",
+        "macros": MACROS,
+        "platform": "asap7",
+        "goal": {"figure": "bench_blocks_per_kcycle", "claimed": 1000},
+        "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]},
+    }
+    if level == "bpu_part":
+        bench["files"] = top_only_files() + BENCH_FILES
+        bench["instance"] = "dut.u_part0"
+        return {
+            "top": "bpu_part",
+            "files": part_files(revision),
+            "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+            "reset": {"port": "rst_n", "active": "low", "sync": True},
+            "bench": bench,
+            "flow": {"config": "flow/bpu_part.mk", "sdc": ["constraints/bpu_part.sdc"]},
+            **common,
+        }
+    return {
+        "top": "bpu_top",
+        "files": part_files(revision) + top_only_files(),
+        "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+                   {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}],
+        "reset": {"port": "rst_n", "active": "low", "sync": False},
+        "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": False}],
+        "bench": bench,
+        "flow": {"config": "flow/bpu_top.mk", "sdc": ["constraints/bpu_top.sdc"]},
+        **common,
+        "macros": MACROS + ["bpu_part"],
+    }
+
+
+def main():
+    os.makedirs(os.path.join(ROOT, "designs"), exist_ok=True)
+    for level in ("bpu_part", "bpu_top"):
+        for revision in ("base", "final"):
+            path = os.path.join(ROOT, "designs", f"{level}-{revision}.json")
+            with open(path, "w") as out:
+                json.dump(design(level, revision), out, indent=2)
+                out.write("\n")
+
+
+if __name__ == "__main__":
+    main()
