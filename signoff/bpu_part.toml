@@ -36,7 +36,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[timing.port]]
 name = ["match_hit", "match_dir"]
 modes = ["func"]
-output_ns = [0.0, 0.651]
+output_ns = [0.0, 0.616]
 
 [[timing.port]]
 name = ["s2_end"]
@@ -57,6 +57,11 @@ output_ns = [0.0, 0.876]
 name = ["scan_*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["s1_taps", "fs_taps"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["s1_*", "s2_id", "ck_rd_*", "up_*", "wr_*", "fs_*"]

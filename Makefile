@@ -1,0 +1,61 @@
+# Erice-BPU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# A stage can write its database and still fail its checks after that.
+.DELETE_ON_ERROR:
+
+REVISIONS := base final
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include flow/rtl.mk
+
+PART_SDC ?= constraints/bpu_part.sdc
+TOP_SDC ?= constraints/bpu_top.sdc
+PART_SETTINGS = flow/part/settings.tcl flow/common/platform.tcl
+
+# The platform's list, and DFFHQx4, which has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+comma := ,
+space := $(subst ,, )
+
+# A stage depends on the content of its sources, not on their dates: each
+# source has a checksum file that changes only when the content does.
+HASH := $(BUILD)/hash
+hashed = $(addprefix $(HASH)/,$(addsuffix .sha,$(1)))
+
+$(HASH)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* | cmp -s - $@ 2>/dev/null || sha1sum $* > $@
+
+.PHONY: FORCE
+
+include $(sort $(wildcard tools/*.mk))
+
+# layout picture of a stage, drawn from its DEF
+$(BUILD)/bpu_part-%.png: $(BUILD)/bpu_part-%.def $(call hashed,flow/common/image.tcl flow/common/platform.tcl)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash flow/common/image.tcl > $(@:.png=.image.log) 2>&1 \
+	  || { tail -20 $(@:.png=.image.log); exit 1; }
+	test -s $@
+
+.PHONY: $(addprefix part-image-,$(REVISIONS))
+$(addprefix part-image-,$(REVISIONS)): part-image-%: $(BUILD)/bpu_part-%/7_place.png
+
+# floorplan, pin, layer and scan targets held against the placed partition
+.PHONY: ci-flow ci-floorplan
+ci-flow: part-place-base
+
+ci-floorplan: $(BUILD)/bpu_part-base/7_place.odb
+	REVISION=base RESULTS_DIR=$(abspath $(BUILD)/bpu_part-base) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: help
+help:
+	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-eqcheck-REV part-image-REV"
+	@echo "top: top-synth-REV"
+	@echo "checks: ci-flow ci-eqcheck ci-floorplan"
+	@echo "REV is one of: $(REVISIONS)"

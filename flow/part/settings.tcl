@@ -1,0 +1,58 @@
+# Partition layout settings, by stage
+
+# floorplan: outline in um by tables per partition (T = 3 is our own estimate)
+set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 76.0}}
+set core_margin 0.54
+set site asap7sc7p5t
+
+# macro names, as the RTL builds them
+set table_macro_pattern {^g_table\\?\[(\d+)\\?\]\.u_table\.g_way\\?\[(\d+)\\?\]\.u_sram\.u_macro$}
+set checkpoint_macro_pattern {^u_checkpoint\.g_bank\\?\[(\d+)\\?\]\.u_sram\.u_macro$}
+
+# macro row along the north edge, in um
+set way_channel 9.0
+set pair_gap 0.2
+set row_west_margin 2.0
+set macro_halo_x 1.0
+set macro_halo_y 0.54
+
+# The tables stand on a multiple of 2.16 um, where rows (0.27) and M4 tracks
+# (0.048) meet, so that their M4 pins lie on tracks.
+set macro_y_grid 2.16
+set macro_pin_pitch 0.048
+
+# pins, all on the south edge
+set pin_layer M5
+set pin_edge_margin 2.0
+set clock_port clk
+set loop_ports {match_hit match_dir s2_end}
+set loop_pin_span 24.0
+
+# routing
+set signal_layers M2-M6
+set clock_layers M2-M6
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+set supply_pin_layer M6
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9}
+
+# The macros' grids stop inside the keep-outs, so that the rails of the row
+# just below a macro still meet the block's straps.
+set macro_grid_halo {0.5 0.27 0.5 0.27}
+
+# global placement
+set place_density 0.62
+
+# scan
+set scan_chains 2
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_column_width 12.0
+set sync_first_stage {*sync*stage1*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
