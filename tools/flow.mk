@@ -1,0 +1,105 @@
+# Synthesis, place-and-route and equivalence command lines
+
+FLOW_THREADS ?= 8
+LAYPNR ?= laypnr
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+# Synthesis runs in the flow's Makefile with gatesyn's own step added, so
+# that gatesyn reads the platform's and the design's variables.
+# $(1) level, $(2) revision, $(3) folder, $(4) constraints
+orfs_synth = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f tools/orfs/synth.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk REVISION=$(2) SDC_FILE=$(abspath $(4)) \
+  RESULTS_DIR=$(abspath $(3))/results REPORTS_DIR=$(abspath $(3))/reports \
+  LOG_DIR=$(abspath $(3))/logs OBJECTS_DIR=$(abspath $(3))/objects \
+  NUM_CORES=$(FLOW_THREADS) PNR_TOOL=laypnr 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+  SYNTH_GATESYN_TCL=$(CURDIR)/tools/synth.tcl SYNTH_GATESYN_STAGES=$(abspath $(3))/stages \
+  $(if $(PART_LIB),PART_LIB=$(abspath $(PART_LIB))) gatesyn-synth
+
+# One stage of the partition's layout: $(1) folder, $(2) stage, $(3) script.
+# A stage that ends on an error or a failed check, or leaves no database,
+# fails.
+run_stage = mkdir -p $(1)/logs $(1)/reports && \
+  DESIGN_NAME=bpu_part RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
+  SDC_FILE=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(2) FLOW_LEVEL=part \
+  STAGE_SCRIPT=$(3) $(LAYPNR) --no-guess -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+  tools/stage_checks.tcl > $(1)/logs/$(2).log 2>&1 \
+  || { tail -40 $(1)/logs/$(2).log; exit 1; }; \
+  test -s $(1)/$(2).odb || { echo "$(2): no database written"; exit 1; }
+
+# libraries of the slow corner, as synthesis reads them
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+define part_rules
+PART_$(1) = $(BUILD)/bpu_part-$(1)
+
+$$(PART_$(1))/synth/results/1_2_yosys.v: $$(call hashed,$$(call part_rtl,$(1)) $$(PART_SDC) flow/rtl.mk flow/bpu_part.mk tools/synth.tcl tools/orfs/synth.mk)
+	$$(call orfs_synth,bpu_part,$(1),$$(PART_$(1))/synth,$$(PART_SDC))
+
+$$(PART_$(1))/2_floorplan.odb: $$(PART_$(1))/synth/results/1_2_yosys.v $$(call hashed,flow/part/floorplan.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS) $$(PART_SDC))
+	$$(call run_stage,$$(PART_$(1)),2_floorplan,flow/part/floorplan.tcl)
+
+$$(PART_$(1))/3_scan_swap.odb: $$(PART_$(1))/2_floorplan.odb $$(call hashed,flow/common/scan_swap.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),3_scan_swap,flow/common/scan_swap.tcl)
+
+$$(PART_$(1))/4_pdn.odb: $$(PART_$(1))/3_scan_swap.odb $$(call hashed,flow/part/pdn.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),4_pdn,flow/part/pdn.tcl)
+
+$$(PART_$(1))/5_global_place.odb: $$(PART_$(1))/4_pdn.odb $$(call hashed,flow/part/global_place.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),5_global_place,flow/part/global_place.tcl)
+
+$$(PART_$(1))/6_scan_stitch.odb: $$(PART_$(1))/5_global_place.odb $$(call hashed,flow/common/scan_stitch.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),6_scan_stitch,flow/common/scan_stitch.tcl)
+
+$$(PART_$(1))/7_place.odb: $$(PART_$(1))/6_scan_stitch.odb $$(call hashed,flow/part/place.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),7_place,flow/part/place.tcl)
+
+.PHONY: part-synth-$(1) part-floorplan-$(1) part-place-$(1)
+part-synth-$(1): $$(PART_$(1))/synth/results/1_2_yosys.v
+part-floorplan-$(1): $$(PART_$(1))/4_pdn.odb
+part-place-$(1): $$(PART_$(1))/7_place.odb
+
+# The equivalence check runs in the real folder with its inputs one folder
+# below, and compares with scan held off and the scan outputs removed.
+$$(PART_$(1))/eqcheck/pass: $$(PART_$(1))/7_place.odb $$(call hashed,tools/eqcheck_netlist.tcl)
+	rm -rf $$(PART_$(1))/eqcheck && mkdir -p $$(PART_$(1))/eqcheck/ref $$(PART_$(1))/eqcheck/net
+	cp -r $$(PART_$(1))/synth/stages $$(PART_$(1))/eqcheck/stages
+	RESULTS_DIR=$$(abspath $$(PART_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init -no_splash \
+	  tools/eqcheck_netlist.tcl > $$(PART_$(1))/eqcheck/netlist.log 2>&1 || { tail -20 $$(PART_$(1))/eqcheck/netlist.log; exit 1; }
+	$(GATESYN) ref --top bpu_part $$(addprefix --lib ,$$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $$(PART_$(1))/eqcheck/ref/ref.found -o $$(PART_$(1))/eqcheck/ref/ref.v $$(call part_rtl,$(1)) \
+	  > $$(PART_$(1))/eqcheck/ref.log 2>&1 || { tail -20 $$(PART_$(1))/eqcheck/ref.log; exit 1; }
+	printf '%s\n' "input_paths:" "  - ['ref/ref.v', 'ref/ref.v.boxes']" "  - ['net/net.v', 'ref/ref.v.boxes']" \
+	  "verilog_design1_top: 'bpu_part'" "verilog_design2_top: 'bpu_part'" \
+	  "liberty_files: [$$(subst $$(space),$$(comma) ,$$(SLOW_LIBS))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "constants: {scan_en: 0}" \
+	  "hints: ['stages']" "threads: $(FLOW_THREADS)" "budget_wall_s: 900" "report_json: 'report.json'" \
+	  > $$(PART_$(1))/eqcheck/job.yaml
+	cd "$$$$(realpath $$(PART_$(1))/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck.log; echo "equivalence check failed"; exit 1; }
+	tail -5 $$(PART_$(1))/eqcheck/eqcheck.log
+	touch $$@
+
+.PHONY: part-eqcheck-$(1)
+part-eqcheck-$(1): $$(PART_$(1))/eqcheck/pass
+endef
+
+define top_rules
+TOP_$(1) = $(BUILD)/bpu_top-$(1)
+
+$$(TOP_$(1))/synth/results/1_2_yosys.v: $$(call hashed,$$(call top_rtl,$(1)) $$(TOP_SDC) flow/rtl.mk flow/bpu_top.mk tools/synth.tcl tools/orfs/synth.mk $$(PART_LIB))
+	$$(call orfs_synth,bpu_top,$(1),$$(TOP_$(1))/synth,$$(TOP_SDC))
+
+.PHONY: top-synth-$(1)
+top-synth-$(1): $$(TOP_$(1))/synth/results/1_2_yosys.v
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call part_rules,$(revision))))
+$(foreach revision,$(REVISIONS),$(eval $(call top_rules,$(revision))))
+
+.PHONY: ci-eqcheck
+ci-eqcheck: part-eqcheck-base
