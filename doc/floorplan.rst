@@ -1,27 +1,27 @@
 Erice-BPU top floorplan
 =======================
 
-The top is a landscape die of about 302 x 189 um. The four partitions fill
-it in two rows of two, with a channel of about 10 um between the columns and
-between the rows, and the top's own logic lives in a strip about 39 um high
-along the south edge. The top routes up to M7 and the partitions up to M6,
-so the only top-level wires that pass over a partition are vertical M7 wires.
-Everything below follows from that rule, from the size of the register file
-macros and from the S2 loop, which leaves every partition, goes through the
-choice and slot chain in the strip and comes back to every partition within
-one cycle.
+The top is a landscape die of about 330 x 207 um at five tables per
+partition. The four partitions fill it in two rows of two, with a channel of
+about 10 um between the columns and between the rows, and the top's own logic
+lives in a strip about 45 um high along the south edge. The top routes up to
+M7 and the partitions up to M6, so the only top-level wires that pass over a
+partition are vertical M7 wires. Everything below follows from that rule,
+from the size of the register file macros and from the S2 loop, which leaves
+every partition, goes through the choice and slot chain in the strip and
+comes back to every partition within one cycle.
 
-The floorplan script (``flow/top/floorplan.tcl``) reads the partition
-outline from the partition's abstract and derives the rest, so the numbers
-here move with the partition outline at RTL freeze.
+The floorplan script (``flow/top/floorplan.tcl``) reads the partition outline
+from the partition's abstract and derives the rest, so the numbers here move
+with the partition outline at RTL freeze. Its settings are in
+``flow/top/settings.tcl``.
 
 Die
 ---
 
-The partition is about 146 x 70 um at four tables per partition (the
-partition's macro row and its 55% utilization set it). Two columns and the
-channel give the width, and the strip, two partition rows and the channel
-give the height:
+The partition outline is 160 x 76 um at five tables, as the specification
+plans it. Two columns and the channel give the width, and the strip, two
+partition rows and the channel give the height:
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +30,31 @@ give the height:
      - derivation
      - um
    * - die width
-     - 146 + 10 + 146
-     - 302
+     - 160 + 10.264 + 160
+     - 330.264
    * - strip height
-     - 33.6 macro + 1.0 keep-out + 4.5 rows of cells, to 145 rows of 0.27
-     - 39.15
-   * - channel
-     - 10, to 38 rows of 0.27
-     - 10.26
+     - 0.58 + 33.6 macro + 1.0 keep-out + 9.2 of rows, on the row grid
+     - 44.55
+   * - channel between the rows
+     - 10
+     - 10.0
    * - die height
-     - 39.15 + 70 + 10.26 + 70, to the row grid
-     - 189.5
+     - 44.55 + 76 + 10 + 76
+     - 206.55
    * - aspect ratio
-     - 302 / 189.5
-     - 1.59
+     - 330.264 / 206.55
+     - 1.60
 
-The core is the whole die. There is no ring and no margin, because the
-partitions stand flush with the west, north and east edges, and the strip
-reaches the south edge. The specification's limit on channels between
-partitions is 12 um, so the 10.26 um channels leave 1.7 um for snapping a
-larger outline.
+The vertical channel comes out at 10.264 um rather than 10 because the die
+width must be a whole number of placement sites and the mirrored east column
+must bring the partitions' M5 pins back onto the top's M5 tracks. The script
+finds the first width past 330 um that does both. Both channels stay under the
+specification's 12 um. There is no ring. The partitions stand flush with the
+west, north and east edges, and the core starts two rows (0.54 um) above the
+south edge, so that the lowest M1 and M2 rails lie inside the die.
+
+At four tables the same rules give 302.2 x 194.7 um, and at three about
+274 x 183 um.
 
 Partitions
 ----------
@@ -62,37 +67,33 @@ Partition p stands in row p / 2 and column p mod 2:
    * - instance
      - place
      - orientation
-     - global tables (T = 4)
+     - global tables (T = 5)
    * - ``u_part0``
      - south row, west
      - R0
-     - 0 to 3
+     - 0 to 4
    * - ``u_part1``
      - south row, east
      - MY
-     - 4 to 7
+     - 5 to 9
    * - ``u_part2``
      - north row, west
      - R0
-     - 8 to 11
+     - 10 to 14
    * - ``u_part3``
      - north row, east
      - MY
-     - 12 to 15
+     - 15 to 19
 
-Every partition has its pins on its south edge, with the loop pins
-(``match_*``, ``s2_end``, ``clk``) at the east end in its own frame. The
-east column is mirrored, so all sixteen loop pin groups end up within a few
-microns of the vertical channel at the middle of the die. The south row
-faces the strip directly. The north row faces the horizontal channel, and
-its wires reach the strip either down the vertical channel or over the
-south row on M7, about 80 um in both cases. At the specification's 65 ps for
-that leg, this leaves a good margin for the wire itself (an 80 um M7 wire is
-about 1 kOhm and 12 fF, so the wire adds under 10 ps), and the rest pays for
-the buffers that drive it.
-
-The partitions are placed with ``place_macro``, which puts a mirrored copy's
-pins back on the top's tracks. They are fixed before the rows are cut.
+Every partition has its pins on its south edge, on M5, with the loop pins
+(``match_*``, ``s2_end``) and ``clk`` in the last 24 um at the east end in
+its own frame. The east column is mirrored, so all four groups of loop pins
+end up within 26 um of the vertical channel at the middle of the die. The
+south row faces the strip directly. The north row faces the horizontal
+channel, and its wires reach the strip over the south row on M7, about 85 um.
+At the specification's 65 ps for that leg the wire itself is cheap (85 um of
+M7 is about 1 kOhm and 13 fF, under 10 ps), and the rest pays for the buffers
+that drive it.
 
 Strip
 -----
@@ -100,17 +101,23 @@ Strip
 The strip holds the whole of the top's logic, from west to east in the order
 of the data flow:
 
-#. request and prediction registers at the west edge, next to their ports;
+#. request and prediction registers at the west edge, next to their ports
 #. both threads' 768-bit histories and the restore shifter, which are most
-   of the top's cells and have no fixed place, so the placer spreads them
-   over the west half;
-#. the four base predictor macros in two back-to-back pairs, with a 16 um gap
-   between the pairs at the middle of the die for the choice across
-   partitions and the slot chain;
-#. the update and flush logic above the south ports;
-#. the metadata macro, 60 um east of the middle;
+   of the top's cells and have no fixed place
+#. the four base predictor macros in two back-to-back pairs, on either side
+   of a 66 um gap at the middle of the die that holds the choice across
+   partitions and the slot chain
+#. the update and flush logic above the south ports
+#. the metadata macro, east of the south ports
 #. the register port and its synchronisers at the east edge, next to the
-   ``cfg_*`` and ``scan_*`` ports.
+   ``cfg_*`` and ``scan_*`` ports
+
+The middle gap is as wide as the south row's loop pins reach (from about 134
+to 196 um at five tables) plus 2 um on each side. The north row's loop wires
+come down over the south row at the same places, so the choice and the slot
+chain take every partition's loop pins straight from above, and the end slot
+goes back up the same way. The script finds the loop pins on the placed
+partitions and sets the gap from them.
 
 .. list-table::
    :header-rows: 1
@@ -122,51 +129,75 @@ of the data flow:
      - pins face
    * - base, slot 0
      - fakeregfile_128x64
-     - -24.7
+     - -49.8
      - R0
      - west
    * - base, slot 1
      - fakeregfile_128x64
-     - -16.4
+     - -41.5
      - MY
      - the middle gap
    * - base, slot 2
      - fakeregfile_128x64
-     - +8.0
+     - +33.2
      - R0
      - the middle gap
    * - base, slot 3
      - fakeregfile_128x64
-     - +16.4
+     - +41.5
      - MY
      - east
    * - metadata
      - fakeregfile_64x64
-     - +60.0
+     - +87.9
      - R0
      - west
 
-All five macros stand upright on the south edge, because their pins run
-along one long side on M4 and the 33.6 um height is what the strip is built
-around. Placing them on the edge leaves one unbroken band of rows above
-them, under the south row of partitions, which carries the horizontal
-traffic from the histories to the middle and the partitions' pins. Over the
-macros the top still has M5, M6 and M7.
+All five macros stand upright at the bottom of the core, 0.576 um above the
+south edge, because their pins run along one long side on M4 and the 33.6 um
+height is what the strip is built around. The bottom edge is a multiple of
+the M4 pitch, which puts every macro pin on an M4 track. Base macro s serves
+slot s, so slots 1 and 2 read straight into the middle gap. Slots 0 and 3 face
+outwards and reach the gap over their partner on M5 and M6. That costs about
+17 um of wire on the base counter's way to the choice, which starts at the
+macro's read data (about 240 ps after the clock), well ahead of the
+partitions' match outputs (about 470 ps).
 
-Base macro s serves slot s, so slots 1 and 2 read straight into the middle
-gap. Slots 0 and 3 face outwards and reach the gap over their partner on M5
-and M6, which costs about 17 um of wire on a path that has a full cycle from
-the macro's clock to the base counter's register.
+The strip height is set by the wires that cross the macros, not by the
+macros alone. Over a macro the top has only M6 for horizontal wires, so a
+pair of base macros is a wall across the strip, and every horizontal wire
+past it must use M6 over the macros or the band of rows above them. About
+850 nets cross the middle of the strip, mostly between the histories and the
+logic around the choice. With a 39 um strip and M6 straps every 5.4 um,
+global routing of the first placed top at four tables left 4,462 gcell edges
+short of tracks, all of them at the macros and beside them. M6 straps every
+10.8 um brought that to 1,514, and a 44.55 um strip to none. This height is
+also the one that the specification's die of about 330 x 206 um at five
+tables leaves for the strip.
 
 Keep-outs
 ---------
 
-Rows are cut 1 um around every partition and macro (``MACRO_ROWS_HALO_X``
-and ``MACRO_ROWS_HALO_Y``). This keeps the macros' M4 pins and the partitions'
-edge pins free for access and leaves 8.3 um of rows in each channel for the
-buffers that drive the partitions' inputs. Taps are placed every 25 um in
-every row, so each cell is within the kit's 30 um of a tap, also in the
-short rows of the channels.
+Rows are cut 1 um around every partition and macro, which keeps the macros'
+M4 pins and the partitions' edge pins free for access.
+
+The channels hold no cells. Their rows and taps are removed, and a placement
+blockage over everything north of the strip keeps the global placer out, so
+the channels carry wires on every layer and nothing else. A cell in the
+vertical channel can reach the strip or a partition's pins only by a jog
+over a partition, where the top has no horizontal layer. In the first
+placement with rows there, the placer filled the vertical channel with
+restore shifter cells, and global routing ran horizontal wires over the
+partitions. Cells in the horizontal channel split the loop logic between the
+strip and the channel. In a placement with rows there, the worst loop path
+crossed between the strip and the channel four times, 85 um each, and the
+loop missed by 75 ps in flat timing. With the channels empty, the same
+partitions gave 72 ps of slack. The wires to the north row are 85 um of M7,
+which the strip's buffers drive without repeaters.
+
+Taps are placed every 25 um in every row, so each cell is within the kit's
+30 um of a tap, and they double as end caps, so every row piece beside a
+macro has a tap at both ends.
 
 Pins
 ----
@@ -185,7 +216,8 @@ Pins
    * - south
      - ``upd_*``, ``fl_*``
      - M5
-     - from 4 um east of the base macros to 4 um west of the metadata macro
+     - 30 um, from 4 um east of the base macros to 4 um west of the metadata
+       macro
    * - east
      - ``cfg_*``, ``scan_*``, ``cfg_rst_n``
      - M4
@@ -205,13 +237,14 @@ Clock entry
 
 The core clock comes from the spine at the northeast corner, so ``clk`` and
 ``rst_n`` are M7 pins on the north edge over ``u_part3``. From there the
-clock runs down on M7 to the horizontal channel. The clock pins of all four
-partitions are at their inner ends, within about 10 um of the point where
-the vertical and horizontal channels cross, so the tree can give them
-matched branches from one point and hold the skew between partitions on the
-loop to the specification's 40 ps. The same point is about 40 um above the
-choice and slot chain, which are the top's registers on the loop. The clock
-tree is a later stage than this floorplan.
+clock runs down on M7 over the east column to the strip. The clock pins of
+all four partitions are within 2 um of the vertical channel. The south row's
+stand at the top of the strip, right above the middle gap, and the north
+row's 86 um further up the channel. Since the channels have no rows, the
+tree's buffers stand in the strip, and the tree reaches the north row's pins
+on M7 wires as long as those of the loop. Matched branches from the middle
+gap then hold the skew between partitions on the loop to the
+specification's 40 ps. The clock tree is a later stage than this floorplan.
 
 Power grid
 ----------
@@ -228,17 +261,17 @@ Power grid
      - horizontal
      - 0.018
      - rows
-     - strip and channels
+     - strip
    * - M5
      - vertical
      - 0.12
      - 5.4
-     - strip and channels, and over the register files
+     - strip, over the register files too
    * - M6
      - horizontal
      - 0.288
-     - 5.4
-     - strip and channels
+     - 10.8
+     - strip
    * - M7
      - vertical
      - 0.544
@@ -249,11 +282,12 @@ The M7 straps run from the south to the north edge over the partitions and
 are the top's supply pins. Where they cross a partition's M6 supply pins
 they drop vias onto them, so each partition is fed from above along its
 whole width. The register files' M4 supply pins get vias from the M5 straps
-that cross them. The vias between M6 and M7 use a cut pitch of 0.08 um in
-both directions, because the default via arrays there break the cut spacing
-rule.
+that cross them. M6 straps are only needed to join M5 to M7, so they stand
+twice as far apart as M5 to leave M6 to the wires over the macros. The vias
+between M6 and M7 use a cut pitch of 0.08 um in both directions, because the
+default via arrays there break the cut spacing rule.
 
 The specification shares the 3% static drop between the levels, 1.5% inside
 a partition and 1.5% at the top. The top's share covers the M7 straps and
-the strip's own grid, and the partitions' current flows down the M7 straps
-over at most 189 um.
+the strip's own grid. The partitions' current flows down the M7 straps over
+at most 207 um.
