@@ -1,0 +1,103 @@
+# Top layout command lines: partition views, synthesis against them, and the
+# stages through placement
+
+# One run at a time, on eight cores of its own
+TOP_THREADS ?= 8
+TOP_CPUS ?= 7-14
+TOP_VIEW_CORNERS ?= WC BC
+
+# One run of the top's layout: $(1) folder, $(2) revision, $(3) stage name,
+# $(4) script, $(5) file that the run must leave behind, $(6) laypnr's own
+# options, $(7) the script that laypnr starts
+top_run = mkdir -p $(1)/logs $(1)/reports && \
+  DESIGN_NAME=bpu_top RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
+  SDC_FILE=$(abspath $(TOP_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PART_LEF=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef) \
+  PART_LIB=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.lib) \
+  PART_NETLIST=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part.v) \
+  PART_SPEF=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.spef) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(3) STAGE_SCRIPT=$(4) FLOW_LEVEL=top \
+  taskset -c $(TOP_CPUS) $(LAYPNR) $(6) -exit -no_init -no_splash -threads $(TOP_THREADS) $(7) \
+  > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }; \
+  test -s $(5) || { echo "$(3): $(5) not written"; exit 1; }
+
+# A layout stage runs under the stage checks, like the partition's, and a
+# report runs plain: $(1) folder, $(2) revision, $(3) stage, $(4) script,
+# and for a report $(5) the file that it writes. The partitions are timing
+# views here, whose inputs laypnr warns it cannot follow inside (STA-3792,
+# STA-3793). Those two pass, and the flat loop report times the inside.
+top_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,--no-guess --allow STA-3792$(comma)STA-3793,tools/stage_checks.tcl)
+top_report = $(call top_run,$(1),$(2),$(3),$(4),$(5),,$(4))
+
+TOP_STAGE_SOURCES = flow/common/load.tcl flow/common/platform.tcl flow/top/settings.tcl tools/stage_checks.tcl $(TOP_SDC)
+
+define top_layout_rules
+TOP_DIR_$(1) = $(BUILD)/bpu_top-$(1)
+ABSTRACT_DIR_$(1) = $(BUILD)/bpu_part-$(1)/abstract
+
+# partition views from its placed database, one corner per session
+$$(ABSTRACT_DIR_$(1))/bpu_part_%.lib: $(BUILD)/bpu_part-$(1)/7_place.odb \
+    $$(call hashed,flow/top/abstract.tcl flow/part/settings.tcl $(PART_SDC))
+	mkdir -p $$(@D)
+	CORNER=$$* ABSTRACT_SOURCE=$$(abspath $$<) ABSTRACT_DIR=$$(abspath $$(@D)) \
+	  SDC_FILE=$$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  taskset -c $(TOP_CPUS) $(LAYPNR) -exit -no_init -no_splash -threads $(TOP_THREADS) \
+	  flow/top/abstract.tcl > $$(@D)/view_$$*.log 2>&1 || { tail -30 $$(@D)/view_$$*.log; exit 1; }
+	test -s $$@ && test -s $$(@D)/bpu_part.lef
+
+$$(ABSTRACT_DIR_$(1))/bpu_part.lef: $$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib
+
+# Synthesis of the top against the placed partition's slow view. The netlist
+# stamp changes only when the netlist does.
+$$(TOP_DIR_$(1))/synth/netlist.sha: $$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib FORCE
+	taskset -c $(TOP_CPUS) $$(MAKE) --no-print-directory PART_LIB=$$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib \
+	  $$(TOP_DIR_$(1))/synth/results/1_2_yosys.v
+	sha1sum $$(TOP_DIR_$(1))/synth/results/1_2_yosys.v | cmp -s - $$@ 2>/dev/null \
+	  || sha1sum $$(TOP_DIR_$(1))/synth/results/1_2_yosys.v > $$@
+
+$$(TOP_DIR_$(1))/2_floorplan.odb: $$(TOP_DIR_$(1))/synth/netlist.sha $$(ABSTRACT_DIR_$(1))/bpu_part.lef \
+    $$(call hashed,flow/top/floorplan.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),2_floorplan,flow/top/floorplan.tcl)
+
+$$(TOP_DIR_$(1))/3_scan_swap.odb: $$(TOP_DIR_$(1))/2_floorplan.odb $$(call hashed,flow/common/scan_swap.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),3_scan_swap,flow/common/scan_swap.tcl)
+
+$$(TOP_DIR_$(1))/4_pdn.odb: $$(TOP_DIR_$(1))/3_scan_swap.odb $$(call hashed,flow/top/pdn.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),4_pdn,flow/top/pdn.tcl)
+
+$$(TOP_DIR_$(1))/5_global_place.odb: $$(TOP_DIR_$(1))/4_pdn.odb $$(call hashed,flow/top/global_place.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),5_global_place,flow/top/global_place.tcl)
+
+$$(TOP_DIR_$(1))/6_scan_stitch.odb: $$(TOP_DIR_$(1))/5_global_place.odb $$(call hashed,flow/top/scan_stitch.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),6_scan_stitch,flow/top/scan_stitch.tcl)
+
+$$(TOP_DIR_$(1))/7_place.odb: $$(TOP_DIR_$(1))/6_scan_stitch.odb $$(call hashed,flow/top/place.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),7_place,flow/top/place.tcl)
+
+# timing, utilisation and congestion of the placement, and the S2 loop
+$$(TOP_DIR_$(1))/reports/7_place.wns.rpt: $$(TOP_DIR_$(1))/7_place.odb $$(call hashed,flow/top/report.tcl)
+	$$(call top_report,$$(TOP_DIR_$(1)),$(1),7_place_report,flow/top/report.tcl,$$@)
+
+$$(TOP_DIR_$(1))/reports/7_place.loop_matrix.rpt: $$(TOP_DIR_$(1))/7_place.odb $$(call hashed,flow/top/loop.tcl)
+	$$(call top_report,$$(TOP_DIR_$(1)),$(1),7_place_loop,flow/top/loop.tcl,$$@)
+
+$$(TOP_DIR_$(1))/reports/7_place.loop_flat_matrix.rpt: $$(TOP_DIR_$(1))/reports/7_place.loop_matrix.rpt \
+    $$(call hashed,flow/top/loop_flat.tcl)
+	$$(call top_report,$$(TOP_DIR_$(1)),$(1),7_place_loop_flat,flow/top/loop_flat.tcl,$$@)
+
+$$(TOP_DIR_$(1))/7_place.png: $$(TOP_DIR_$(1))/7_place.odb $$(call hashed,flow/top/image.tcl)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$(TOP_DIR_$(1))/7_place.def IMAGE_FILE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_LEF=$$(ABSTRACT_DIR_$(1))/bpu_part.lef \
+	  openroad -exit -no_init -no_splash flow/top/image.tcl > $$(@:.png=.image.log) 2>&1 \
+	  || { tail -20 $$(@:.png=.image.log); exit 1; }
+	test -s $$@
+
+.PHONY: top-abstract-$(1) top-floorplan-$(1) top-place-$(1) top-report-$(1)
+top-abstract-$(1): $$(addprefix $$(ABSTRACT_DIR_$(1))/bpu_part_,$$(addsuffix .lib,$(TOP_VIEW_CORNERS)))
+top-floorplan-$(1): $$(TOP_DIR_$(1))/4_pdn.odb
+top-place-$(1): $$(TOP_DIR_$(1))/7_place.odb
+top-report-$(1): $$(TOP_DIR_$(1))/reports/7_place.wns.rpt $$(TOP_DIR_$(1))/reports/7_place.loop_matrix.rpt \
+  $$(TOP_DIR_$(1))/reports/7_place.loop_flat_matrix.rpt $$(TOP_DIR_$(1))/7_place.png
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call top_layout_rules,$(revision))))
