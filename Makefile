@@ -53,9 +53,36 @@ ci-floorplan: $(BUILD)/bpu_part-base/7_place.odb
 	REVISION=base RESULTS_DIR=$(abspath $(BUILD)/bpu_part-base) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# continuous integration: the README's test command
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-early
+
+ci-function:
+	@for level in bpu_top bpu_part; do \
+	  for revision in $(REVISIONS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -D variant=$$revision --only $(CI_CHECKS) \
+	      --out $(CI_OUT)/$$level-$$revision || exit 1; \
+	  done; \
+	done
+
+# constraints and taps of every level, on what CI placed or synthesized
+ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v
+	$(SIGNOFF) run signoff/bpu_part.toml -D variant=base --early $(BUILD)/bpu_part-base/7_place.def \
+	  --out $(CI_OUT)/early-bpu_part-base
+	$(SIGNOFF) run signoff/bpu_part.toml -D variant=final --early $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v \
+	  --out $(CI_OUT)/early-bpu_part-final
+
+.PHONY: designs
+designs:
+	python3 scripts/make_designs.py
+
 .PHONY: help
 help:
 	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-eqcheck-REV part-image-REV"
 	@echo "top: top-synth-REV"
-	@echo "checks: ci-flow ci-eqcheck ci-floorplan"
+	@echo "checks: ci ci-function ci-flow ci-eqcheck ci-floorplan ci-early"
 	@echo "REV is one of: $(REVISIONS)"

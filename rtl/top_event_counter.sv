@@ -8,7 +8,20 @@ module top_event_counter (
   output logic [31:0] count
 );
 
-  logic counter_clk;
+  logic        counter_clk;
+  logic [31:0] next_count;
+
+  // The events come late from the ports, so every sum is formed ahead and
+  // the increment only selects one.
+  always_comb begin
+    case (increment)
+      3'd0: next_count = count;
+      3'd1: next_count = count + 32'd1;
+      3'd2: next_count = count + 32'd2;
+      3'd3: next_count = count + 32'd3;
+      default: next_count = count + 32'd4;
+    endcase
+  end
 
   clock_gate u_gate (
     .clk         (clk),
@@ -24,7 +37,7 @@ module top_event_counter (
     end else if (clear) begin
       count <= 32'(increment);
     end else begin
-      count <= count + 32'(increment);
+      count <= next_count;
     end
   end
 

@@ -1,7 +1,7 @@
 # Partition layout settings, by stage
 
 # floorplan: outline in um by tables per partition (T = 3 is our own estimate)
-set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 76.0}}
+set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 61.0}}
 set core_margin 0.54
 set site asap7sc7p5t
 
