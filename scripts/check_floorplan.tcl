@@ -38,8 +38,9 @@ regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> limit_supply_layer
 # Channels between the two ways of a table are filled at most this far by
 # placement, to leave room for the hold buffers of the macro pins. The placer
 # fills them with the logic on the macros' pins and little else, so they get
-# no blockage: a partial blockage there kept every cell out.
-set channel_max_density 50
+# no blockage: a partial blockage there kept every cell out. Two buffers on
+# each of the 288 input pins that face a channel take about 17% of it.
+set channel_max_density 60
 set scan_enable_fanout 32
 
 # layers

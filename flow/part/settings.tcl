@@ -56,3 +56,22 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_column_width 12.0
 set sync_first_stage {*sync*stage1*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# clock tree: SLVT buffers, clock wires estimated on M5
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Each register file gets a leaf buffer of its own on the register tree, at
+# the branch that clocks it about this far (ps, fast corner) ahead of the
+# registers' mean arrival.
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_lead 25
+set macro_clock_tries 4
+
+# timing repair, in ps; the hold margin is kept for flat timing at the top
+set hold_margin 5
+
+# fill: filler cells alone, because decap cells added after routing can
+# break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -61,9 +61,10 @@ set die_width [ord::dbu_to_microns $width_dbu]
 set east_x [expr { $die_width - $part_width }]
 
 # The die is held to its aspect ratio, and the strip takes the height that
-# the two rows of partitions and the channel leave.
+# the two rows of partitions and the channel leave, down to whole rows so
+# that the south row of partitions starts on a row edge.
 set die_height [snap_up [expr { $die_width / $die_aspect_ratio }] $row_height]
-set strip [expr { $die_height - 2 * $part_height - $channel_width }]
+set strip [expr { floor(($die_height - 2 * $part_height - $channel_width) / $row_height) * $row_height }]
 if { $strip < $strip_height } {
   error [format "strip of %.3f um is under its %.3f um minimum" $strip $strip_height]
 }
