@@ -16,7 +16,13 @@ proc draw { file } {
   foreach layer {M1 M2 M3 V1 V2 V3 V4 V5} {
     gui::set_display_controls "Layers/$layer" visible false
   }
-  save_image -resolution 0.08 $file
+  save_image -resolution $::image_resolution $file
+}
+
+# um per pixel
+set image_resolution 0.08
+if { [info exists ::env(IMAGE_RESOLUTION)] } {
+  set image_resolution $::env(IMAGE_RESOLUTION)
 }
 
 gui::show "draw $::env(IMAGE_FILE)" false

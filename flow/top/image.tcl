@@ -5,7 +5,13 @@ source [file dirname [file dirname [file normalize [info script]]]]/common/platf
 read_lef $::env(PART_LEF)
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.1 \
+# um per pixel
+set image_resolution 0.1
+if { [info exists ::env(IMAGE_RESOLUTION)] } {
+  set image_resolution $::env(IMAGE_RESOLUTION)
+}
+
+save_image -resolution $image_resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M7 false} \
