@@ -27,3 +27,21 @@ estimates.
      - n/a
      - n/a
      - partition 1,068 (base), 1,325 (final)
+   * - 002
+     - bpu_part, base and final, T = 5
+     - placement
+     - +30.3 / +11.0
+     - 0 / 0
+     - not timed
+     - 0 (trial global route)
+     - n/a
+     - 9,437 core; 51.5% / 55.1%
+   * - 003
+     - bpu_top, base and final
+     - placement
+     - +69.0 / +64.8
+     - 0 / 0
+     - not timed
+     - 0
+     - n/a
+     - 68,214 die; strip 14.3% / 14.4%
