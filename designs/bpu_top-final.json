@@ -65,7 +65,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +enables=1",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=drops",
+      "+test=directed",
+      "+test=aging"
     ]
   },
   "flow": {

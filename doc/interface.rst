@@ -201,7 +201,10 @@ assertion:
 
 * Threads alternate: no thread in two consecutive cycles.
 * At most 32 blocks per thread are in flight, counted from the prediction to
-  the last update or flush that names the block.
+  the last update or flush that names the block. Because IDs are given out in
+  order, the span from the oldest block still in flight to the newest one may
+  hold at most 32 IDs, so that no ID is given out again while its earlier
+  block is in flight.
 * No request of a flushed thread in the three cycles after the flush is
   accepted.
 
@@ -283,9 +286,11 @@ Core reset (``rst_n``)
   progress without an acknowledge.
 
 Register port reset (``cfg_rst_n``)
-  Returns the ``cfg_clk`` side of the handshake to idle: ``cfg_ack`` low.
-  The core side drops its acknowledge when it sees the request fall. The
-  predictor, its registers and its counters are untouched.
+  Returns the ``cfg_clk`` side of the handshake to idle: ``cfg_ack`` low
+  from the first ``cfg_clk`` edge after ``cfg_rst_n`` falls. The core side
+  drops its acknowledge when it sees the request fall. The predictor, its
+  registers and its counters are untouched. A write whose handshake the
+  reset cuts short may or may not have been performed.
 
 Register port
 -------------

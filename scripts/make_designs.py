@@ -13,6 +13,15 @@ MACROS = ["fakeregfile_128x64", "fakeregfile_64x64"]
 BENCH_FILES = ["tb/bpu_model_pkg.sv", "tb/bpu_bench_pkg.sv", "tb/bpu_tb.sv"]
 BENCH_RUNS = [
     "+test=workload",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=random +seed=3 +enables=1",
+    "+test=core_reset",
+    "+test=cfg_reset",
+    "+test=registers",
+    "+test=drops",
+    "+test=directed",
+    "+test=aging",
 ]
 
 

@@ -1,0 +1,2293 @@
+// Self-checking testbench of bpu_top against the reference model.
+module bpu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bpu_model_pkg::*;
+  import bpu_bench_pkg::*;
+
+  // clocks
+  real clk_period;
+  real cfg_period;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  // ports
+  logic        rst_n;
+  logic        req_valid;
+  logic        req_thread;
+  logic [47:5] req_pc;
+  logic [3:0]  req_slot_valid;
+  logic [19:0] req_slot_offset;
+  logic        pred_valid;
+  logic [5:0]  pred_id;
+  logic [3:0]  pred_dir;
+  logic        pred_taken;
+  logic [1:0]  pred_slot;
+  logic        upd_valid;
+  logic        upd_ready;
+  logic [5:0]  upd_id;
+  logic [47:5] upd_pc;
+  logic [19:0] upd_slot_offset;
+  logic [3:0]  upd_slot_valid;
+  logic [3:0]  upd_taken;
+  logic        fl_valid;
+  logic        fl_ready;
+  logic [5:0]  fl_id;
+  logic [1:0]  fl_slot;
+  logic        fl_taken;
+  logic        cfg_rst_n;
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [7:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        scan_en;
+  logic [9:0]  scan_in;
+  logic [9:0]  scan_out;
+
+  // The class below writes the drive values above; this process copies them
+  // to the DUT's inputs. Verilator does not settle the logic behind a value
+  // that a class method writes until the next clock edge, so a module-level
+  // process must make the writes.
+  logic rst_n_pin;
+  logic req_valid_pin;
+  logic req_thread_pin;
+  logic [47:5] req_pc_pin;
+  logic [3:0] req_slot_valid_pin;
+  logic [19:0] req_slot_offset_pin;
+  logic upd_valid_pin;
+  logic [5:0] upd_id_pin;
+  logic [47:5] upd_pc_pin;
+  logic [19:0] upd_slot_offset_pin;
+  logic [3:0] upd_slot_valid_pin;
+  logic [3:0] upd_taken_pin;
+  logic fl_valid_pin;
+  logic [5:0] fl_id_pin;
+  logic [1:0] fl_slot_pin;
+  logic fl_taken_pin;
+  logic cfg_rst_n_pin;
+  logic cfg_req_pin;
+  logic cfg_write_pin;
+  logic [7:0] cfg_addr_pin;
+  logic [31:0] cfg_wdata_pin;
+  logic scan_en_pin;
+  logic [9:0] scan_in_pin;
+  event drive_pins;
+
+  always @(drive_pins) begin
+    rst_n_pin = rst_n;
+    req_valid_pin = req_valid;
+    req_thread_pin = req_thread;
+    req_pc_pin = req_pc;
+    req_slot_valid_pin = req_slot_valid;
+    req_slot_offset_pin = req_slot_offset;
+    upd_valid_pin = upd_valid;
+    upd_id_pin = upd_id;
+    upd_pc_pin = upd_pc;
+    upd_slot_offset_pin = upd_slot_offset;
+    upd_slot_valid_pin = upd_slot_valid;
+    upd_taken_pin = upd_taken;
+    fl_valid_pin = fl_valid;
+    fl_id_pin = fl_id;
+    fl_slot_pin = fl_slot;
+    fl_taken_pin = fl_taken;
+    cfg_rst_n_pin = cfg_rst_n;
+    cfg_req_pin = cfg_req;
+    cfg_write_pin = cfg_write;
+    cfg_addr_pin = cfg_addr;
+    cfg_wdata_pin = cfg_wdata;
+    scan_en_pin = scan_en;
+    scan_in_pin = scan_in;
+  end
+
+  bpu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n_pin),
+    .req_valid       (req_valid_pin),
+    .req_thread      (req_thread_pin),
+    .req_pc          (req_pc_pin),
+    .req_slot_valid  (req_slot_valid_pin),
+    .req_slot_offset (req_slot_offset_pin),
+    .pred_valid      (pred_valid),
+    .pred_id         (pred_id),
+    .pred_dir        (pred_dir),
+    .pred_taken      (pred_taken),
+    .pred_slot       (pred_slot),
+    .upd_valid       (upd_valid_pin),
+    .upd_ready       (upd_ready),
+    .upd_id          (upd_id_pin),
+    .upd_pc          (upd_pc_pin),
+    .upd_slot_offset (upd_slot_offset_pin),
+    .upd_slot_valid  (upd_slot_valid_pin),
+    .upd_taken       (upd_taken_pin),
+    .fl_valid        (fl_valid_pin),
+    .fl_ready        (fl_ready),
+    .fl_id           (fl_id_pin),
+    .fl_slot         (fl_slot_pin),
+    .fl_taken        (fl_taken_pin),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n_pin),
+    .cfg_req         (cfg_req_pin),
+    .cfg_write       (cfg_write_pin),
+    .cfg_addr        (cfg_addr_pin),
+    .cfg_wdata       (cfg_wdata_pin),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (scan_en_pin),
+    .scan_in         (scan_in_pin),
+    .scan_out        (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  longint seed;
+  string inject;
+  int enable_phases;
+  bit trace;
+  longint cycle_limit;
+
+  // results
+  int errors;
+  longint prediction_checks;
+  longint ready_checks;
+  longint register_checks;
+  longint contract_checks;
+  longint directed_checks;
+
+  // reference model and stimulus
+  bpu_model model;
+  branch_unit traffic;
+  random_source random;
+  bit traffic_attached;
+  int background_reads;
+  bit [31:0] revision_register;
+  bit revision_known;
+
+  // cycle bookkeeping: cycle n ends with rising edge n
+  longint cycle;
+  bit started;
+  bit release_pending;
+  longint reset_assert_cycle;
+
+  // contract checks on the bench's own stimulus
+  bit contract_waived;
+  longint presented_cycle;
+  bit presented_thread;
+  longint thread_flush_cycle [2];
+  bit [5:0] live_id [2][$];
+  bit live_updated [2][$];
+  bit update_offered_in_walk;
+  longint first_served_cycle;
+
+  // what the last cycle did
+  int last_outcome;
+  block_record last_served;
+  update_result last_update;
+  bit last_update_accepted;
+  bit last_flush_accepted;
+
+  // aging steps seen as upd_ready low
+  bit aging_allowed;
+  longint last_aging_cycle;
+  int aging_steps;
+
+  // register port requester, stepped on cfg_clk
+  localparam int PortIdle = 0;
+  localparam int PortWaitAck = 1;
+  localparam int PortWaitDrop = 2;
+  int port_state;
+  bit job_posted;
+  bit job_busy;
+  bit job_write;
+  bit [7:0] job_address;
+  bit [31:0] job_data;
+  bit [31:0] job_value;
+  bit job_aborted;
+  bit job_checked;
+  longint job_first_cycle;
+  longint job_ack_cycle;
+  int job_timer;
+  int reset_phase_seen [4];
+  bit cfg_reset_seen;
+  int cfg_reset_pulses;
+
+  // The bench's procedures live in a class, so that each is compiled once
+  // rather than copied into every caller.
+  class testbench;
+
+    // -------------------------------------------------------------------------
+    // reporting
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 25) begin
+        $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
+      end
+    endfunction
+
+    task finish_run();
+      if (model.last_error != "") begin
+        fail(model.last_error);
+      end
+      $display("checks: %0d predictions, %0d ready cycles, %0d register reads, %0d contract, %0d directed",
+               prediction_checks, ready_checks, register_checks, contract_checks, directed_checks);
+      $display("cycles %0d, errors %0d", cycle, errors);
+      if (errors != 0) begin
+        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $error("bench failed");
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // watchdog
+
+    task start_watchdog();
+      fork
+        begin
+          @(posedge clk);
+          #(cycle_limit * clk_period * 2.0 + 20000.0);
+          fail($sformatf("watchdog: no verdict after %0.1f ns", $realtime));
+          $display("BENCH FAIL: watchdog in %s", test_name);
+          $error("watchdog");
+          $finish;
+        end
+      join_none
+    endtask
+
+    // -------------------------------------------------------------------------
+    // one clk cycle
+
+    function port_inputs idle_inputs();
+      port_inputs inputs;
+      inputs = new();
+      return inputs;
+    endfunction
+
+    function void drive(port_inputs inputs);
+      req_valid = inputs.request_valid;
+      req_thread = inputs.request_thread;
+      req_pc = inputs.request_pc;
+      req_slot_valid = inputs.request_mask;
+      req_slot_offset = inputs.request_offsets;
+      upd_valid = inputs.update_valid;
+      upd_id = inputs.update_id;
+      upd_pc = inputs.update_pc;
+      upd_slot_offset = inputs.update_offsets;
+      upd_slot_valid = inputs.update_executed;
+      upd_taken = inputs.update_outcome;
+      fl_valid = inputs.flush_valid;
+      fl_id = inputs.flush_id;
+      fl_slot = inputs.flush_slot;
+      fl_taken = inputs.flush_outcome;
+      -> drive_pins;
+    endfunction
+
+    function void check_outputs(block_record expected);
+      bit expected_ready;
+
+      if (cycle < 3) begin
+        return;
+      end
+      if ($isunknown({pred_valid, upd_ready, fl_ready})) begin
+        fail($sformatf("unknown control output: pred_valid %b upd_ready %b fl_ready %b", pred_valid, upd_ready, fl_ready));
+        return;
+      end
+
+      // prediction
+      if (expected == null) begin
+        if (pred_valid !== 1'b0) begin
+          fail($sformatf("prediction not expected: id %0d dir %b", pred_id, pred_dir));
+        end
+      end else begin
+        bit [3:0] direction;
+        direction = expected.direction;
+        if (inject == "prediction" && prediction_checks == 40) begin
+          direction = ~direction;
+        end
+        if (pred_valid !== 1'b1) begin
+          fail($sformatf("prediction missing: id %0d of the request in cycle %0d", expected.id, expected.request_cycle));
+        end else if (pred_id !== expected.id || pred_dir !== direction || pred_taken !== expected.taken
+                     || pred_slot !== expected.end_slot) begin
+          fail($sformatf("prediction of the request in cycle %0d: got id %0d dir %b taken %b slot %0d, expected id %0d dir %b taken %b slot %0d",
+                         expected.request_cycle, pred_id, pred_dir, pred_taken, pred_slot,
+                         expected.id, direction, expected.taken, expected.end_slot));
+        end else begin
+          prediction_checks++;
+        end
+      end
+
+      // ready outputs
+      expected_ready = model.expected_upd_ready(cycle);
+      if (upd_ready !== expected_ready) begin
+        if (expected_ready && aging_allowed) begin
+          if (last_aging_cycle >= 0 && cycle - last_aging_cycle != model.age_period) begin
+            fail($sformatf("aging step %0d cycles after the last one, AGE_PERIOD is %0d", cycle - last_aging_cycle, model.age_period));
+          end
+          model.aging_step(cycle);
+          last_aging_cycle = cycle;
+          aging_steps++;
+        end else begin
+          fail($sformatf("upd_ready %b, expected %b", upd_ready, expected_ready));
+        end
+      end else begin
+        ready_checks++;
+      end
+      expected_ready = model.expected_fl_ready(cycle);
+      if (fl_ready !== expected_ready) begin
+        fail($sformatf("fl_ready %b, expected %b", fl_ready, expected_ready));
+      end
+    endfunction
+
+    // The fetch side and branch unit keep the interface's rules; the bench
+    // checks its own stimulus against them.
+    function void check_contract(port_inputs inputs, bit flush_accepted);
+      if (!contract_waived && !model.in_reset && cycle >= model.first_cycle) begin
+        if (inputs.request_valid) begin
+          contract_checks++;
+          if (presented_cycle == cycle - 1 && presented_thread == inputs.request_thread) begin
+            fail($sformatf("contract: thread %0d presented in two consecutive cycles", inputs.request_thread));
+          end
+          if (cycle - thread_flush_cycle[inputs.request_thread] >= 1 && cycle - thread_flush_cycle[inputs.request_thread] <= 3) begin
+            fail($sformatf("contract: thread %0d presented %0d cycles after its flush", inputs.request_thread,
+                           cycle - thread_flush_cycle[inputs.request_thread]));
+          end
+        end
+        if (inputs.update_valid) begin
+          contract_checks++;
+          if (!is_live(inputs.update_id)) begin
+            fail($sformatf("contract: update names block %0d, which is not in flight", inputs.update_id));
+          end
+        end
+        if (inputs.flush_valid) begin
+          contract_checks++;
+          if (!is_live(inputs.flush_id)) begin
+            fail($sformatf("contract: flush names block %0d, which is not in flight", inputs.flush_id));
+          end
+        end
+      end
+      if (inputs.request_valid) begin
+        presented_cycle = cycle;
+        presented_thread = inputs.request_thread;
+      end
+      if (flush_accepted) begin
+        thread_flush_cycle[inputs.flush_id[5]] = cycle;
+      end
+    endfunction
+
+    function int live_position(bit [5:0] id);
+      for (int i = 0; i < live_id[id[5]].size(); i++) begin
+        if (live_id[id[5]][i] == id) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit is_live(bit [5:0] id);
+      return live_position(id) >= 0;
+    endfunction
+
+    // deliveries of the thread since its oldest block not yet updated
+    function int flight_window(bit thread);
+      for (int i = 0; i < live_updated[thread].size(); i++) begin
+        if (!live_updated[thread][i]) begin
+          return live_updated[thread].size() - i;
+        end
+      end
+      return 0;
+    endfunction
+
+    function int in_flight_count(bit thread);
+      int count;
+      count = 0;
+      for (int i = 0; i < live_updated[thread].size(); i++) begin
+        if (!live_updated[thread][i]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Blocks that an update or flush may name: delivered, not yet discarded by a
+    // flush of an older block, and not yet given out again. A block counts as in
+    // flight until its update.
+    function void track_outstanding(block_record delivered, port_inputs inputs, bit update_accepted, bit flush_accepted);
+      // A block delivered after its thread's flush follows the flushed block,
+      // so the fetch side discards it and the branch unit never names it.
+      if (delivered != null && delivered.request_cycle != thread_flush_cycle[delivered.thread] - 2) begin
+        int position;
+        position = live_position(delivered.id);
+        if (position >= 0) begin
+          if (!contract_waived && !live_updated[delivered.thread][position]) begin
+            fail($sformatf("contract: block ID %0d given out again before its update", delivered.id));
+          end
+          live_id[delivered.thread].delete(position);
+          live_updated[delivered.thread].delete(position);
+        end
+        live_id[delivered.thread].push_back(delivered.id);
+        live_updated[delivered.thread].push_back(1'b0);
+        if (!contract_waived && in_flight_count(delivered.thread) > 32) begin
+          fail($sformatf("contract: %0d blocks of thread %0d in flight", in_flight_count(delivered.thread), delivered.thread));
+        end
+      end
+      if (flush_accepted) begin
+        int position;
+        bit thread;
+        thread = inputs.flush_id[5];
+        position = live_position(inputs.flush_id);
+        if (position >= 0) begin
+          while (live_id[thread].size() > position + 1) begin
+            void'(live_id[thread].pop_back());
+            void'(live_updated[thread].pop_back());
+          end
+        end
+      end
+      if (update_accepted) begin
+        int position;
+        position = live_position(inputs.update_id);
+        if (position >= 0) begin
+          live_updated[inputs.update_id[5]][position] = 1'b1;
+        end
+      end
+    endfunction
+
+    task tick(port_inputs inputs);
+      block_record expected;
+      block_record served;
+      update_result update;
+      int outcome;
+      bit update_accepted;
+      bit flush_accepted;
+
+      @(negedge clk);
+      cycle++;
+      if (release_pending) begin
+        rst_n = 1'b1;
+        -> drive_pins;
+        release_pending = 1'b0;
+        model.core_release(cycle);
+      end
+      if (cycle > cycle_limit) begin
+        fail($sformatf("cycle limit %0d reached", cycle_limit));
+        finish_run();
+      end
+
+      // outputs of the cycle
+      expected = model.expected_prediction(cycle);
+      check_outputs(expected);
+
+      // inputs of the cycle
+      if (traffic_attached) begin
+        traffic.next_inputs(cycle, inputs);
+      end
+      if (background_reads > 0 && !job_busy && random.chance(background_reads)) begin
+        post_access(1'b0, random_address(), 32'h0);
+      end
+      drive(inputs);
+      update_accepted = inputs.update_valid && upd_ready === 1'b1;
+      flush_accepted = inputs.flush_valid && fl_ready === 1'b1;
+      if (inputs.update_valid && model.walking(cycle) && !model.in_reset) begin
+        update_offered_in_walk = 1'b1;
+      end
+      check_contract(inputs, flush_accepted);
+      model.step(cycle, inputs, update_accepted, flush_accepted, outcome, served, update);
+      track_outstanding(expected, inputs, update_accepted, flush_accepted);
+      if (traffic_attached) begin
+        traffic.observe(cycle, inputs, update_accepted, flush_accepted, outcome, expected);
+      end
+      if (inputs.update_valid && update_accepted && update != null && !update.known) begin
+        fail($sformatf("update of block %0d, which the model never predicted", inputs.update_id));
+      end
+
+      if (trace) begin
+        show_cycle(inputs, update_accepted, flush_accepted, outcome, served, expected);
+      end
+
+      if (outcome == Served && first_served_cycle < 0) begin
+        first_served_cycle = cycle;
+      end
+      last_outcome = outcome;
+      last_served = served;
+      last_update = update;
+      last_update_accepted = update_accepted;
+      last_flush_accepted = flush_accepted;
+      if (model.last_error != "") begin
+        fail(model.last_error);
+        model.last_error = "";
+      end
+      if (errors >= 25) begin
+        finish_run();
+      end
+    endtask
+
+    // one line per cycle with +trace
+    function void show_cycle(port_inputs inputs, bit update_accepted, bit flush_accepted, int outcome,
+                             block_record served, block_record delivered);
+      string line;
+      line = $sformatf("cycle %0d:", cycle);
+      if (traffic != null) begin
+        line = {line, $sformatf(" [%0d %0d | %0d %0d]", traffic.in_flight[0].size(), traffic.in_flight[1].size(),
+                                in_flight_count(0), in_flight_count(1))};
+      end
+      if (delivered != null) begin
+        line = {line, $sformatf(" pred %0d dir %b", delivered.id, delivered.direction)};
+      end
+      if (inputs.request_valid) begin
+        line = {line, $sformatf(" req t%0d mask %b -> %0d", inputs.request_thread, inputs.request_mask, outcome)};
+        if (served != null) begin
+          line = {line, $sformatf(" id %0d", served.id)};
+        end
+      end
+      if (inputs.update_valid) begin
+        line = {line, $sformatf(" upd %0d", inputs.update_id)};
+        if (update_accepted) begin
+          line = {line, " accepted"};
+        end
+      end
+      if (inputs.flush_valid) begin
+        line = {line, $sformatf(" flush %0d slot %0d taken %0d", inputs.flush_id, inputs.flush_slot, inputs.flush_outcome)};
+        if (flush_accepted) begin
+          line = {line, " accepted"};
+        end
+      end
+      $display("%s", line);
+    endfunction
+
+    task idle(int count);
+      repeat (count) begin
+        tick(idle_inputs());
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // resets
+
+    task power_on_reset();
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      #0.01;
+      -> drive_pins;
+      reset_assert_cycle = 0;
+      model.core_reset();
+      idle(4);
+      #(cfg_period * 0.31);
+      cfg_rst_n = 1'b1;
+      -> drive_pins;
+      idle(8);
+      release_pending = 1'b1;
+      idle(1);
+    endtask
+
+    // Asserts rst_n at an odd point of the current cycle; with hold 0 it is
+    // released again before the cycle ends.
+    task core_reset(int hold, real fraction);
+      // Assert in the low half of a cycle that the bench has counted, so the
+      // edge that first sees the reset is known.
+      tick(idle_inputs());
+      #(clk_period * fraction);
+      reset_phase_seen[{cfg_req === 1'b1, cfg_ack === 1'b1}]++;
+      rst_n = 1'b0;
+      -> drive_pins;
+      reset_assert_cycle = cycle;
+      model.core_reset();
+      first_served_cycle = -1;
+      presented_cycle = -100;
+      thread_flush_cycle[0] = -100;
+      thread_flush_cycle[1] = -100;
+      if (traffic_attached) begin
+        traffic.reset();
+      end
+      for (int thread = 0; thread < 2; thread++) begin
+        live_id[thread].delete();
+        live_updated[thread].delete();
+      end
+      #0.05;
+      if (cfg_ack !== 1'b0) begin
+        fail("cfg_ack not low at once after rst_n fell");
+      end
+      if (hold == 0) begin
+        #(clk_period * 0.08);
+        rst_n = 1'b1;
+        -> drive_pins;
+        model.core_release(cycle);
+      end else begin
+        contract_waived = 1'b1;
+        idle(hold - 1);
+        release_pending = 1'b1;
+        idle(1);
+        contract_waived = 1'b0;
+      end
+    endtask
+
+    task assert_cfg_reset();
+      cfg_rst_n = 1'b0;
+      cfg_req = 1'b0;
+      -> drive_pins;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // register port
+
+    function bit [7:0] random_address();
+      bit [7:0] address;
+      address = random.below(11) * 4;
+      return address | random.below(4);
+    endfunction
+
+    function void post_access(bit write, bit [7:0] address, bit [31:0] data);
+      job_posted = 1'b1;
+      job_busy = 1'b1;
+      job_write = write;
+      job_address = address;
+      job_data = data;
+      job_aborted = 1'b0;
+      job_checked = 1'b0;
+    endfunction
+
+    function void complete_access();
+      longint first;
+      string expected;
+      first = job_first_cycle;
+      if (reset_assert_cycle > first) begin
+        first = reset_assert_cycle;
+      end
+      if (job_write) begin
+        model.write_register(job_address, job_data);
+        return;
+      end
+      register_checks++;
+      if ({job_address[7:2], 2'b00} == AddressRevision && !revision_known) begin
+        revision_register = job_value;
+        revision_known = 1'b1;
+        return;
+      end
+      if (inject == "register" && register_checks == 5) begin
+        job_value = job_value ^ 32'h1;
+      end
+      if (!model.read_allowed(job_address, job_value, first - 1, job_ack_cycle, revision_register, expected)) begin
+        fail($sformatf("register 0x%02x read 0x%08x between cycles %0d and %0d, expected %s",
+                       job_address, job_value, first, job_ack_cycle, expected));
+      end
+      job_checked = 1'b1;
+    endfunction
+
+    // one cfg_clk cycle of the requester, at the falling edge
+    function void port_step();
+      if (started && $isunknown(cfg_ack)) begin
+        fail("cfg_ack unknown");
+      end
+      if (rst_n === 1'b0 && cfg_ack !== 1'b0) begin
+        fail("cfg_ack high while the core is in reset");
+      end
+      if (cfg_rst_n !== 1'b1) begin
+        if (cfg_reset_seen && cfg_ack !== 1'b0) begin
+          fail("cfg_ack high in register port reset");
+        end
+        if (job_busy) begin
+          job_aborted = 1'b1;
+          job_busy = 1'b0;
+          job_posted = 1'b0;
+        end
+        cfg_req = 1'b0;
+        port_state = PortIdle;
+        return;
+      end
+      case (port_state)
+        PortIdle: begin
+          if (job_posted) begin
+            cfg_req = 1'b1;
+            cfg_write = job_write;
+            cfg_addr = job_address;
+            cfg_wdata = job_data;
+            job_first_cycle = cycle;
+            job_posted = 1'b0;
+            job_timer = 0;
+            port_state = PortWaitAck;
+          end
+        end
+        PortWaitAck: begin
+          if (cfg_ack === 1'b1) begin
+            job_value = cfg_rdata;
+            job_ack_cycle = cycle;
+            cfg_req = 1'b0;
+            complete_access();
+            port_state = PortWaitDrop;
+          end else if (rst_n === 1'b1) begin
+            job_timer++;
+            if (job_timer > 60) begin
+              fail($sformatf("no cfg_ack for register 0x%02x", job_address));
+              cfg_req = 1'b0;
+              job_aborted = 1'b1;
+              port_state = PortWaitDrop;
+            end
+          end
+        end
+        default: begin
+          if (cfg_ack === 1'b0) begin
+            port_state = PortIdle;
+            job_busy = 1'b0;
+          end else if (!job_write && !job_aborted && cfg_rdata !== job_value) begin
+            fail("cfg_rdata changed under cfg_ack");
+          end
+        end
+      endcase
+    endfunction
+
+    task access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] value);
+      while (job_busy) begin
+        tick(idle_inputs());
+      end
+      post_access(write, address, data);
+      while (job_busy) begin
+        tick(idle_inputs());
+      end
+      value = job_value;
+    endtask
+
+    task write_register(bit [7:0] address, bit [31:0] data);
+      bit [31:0] value;
+      access(1'b1, address, data, value);
+    endtask
+
+    task read_register(bit [7:0] address, output bit [31:0] value);
+      access(1'b0, address, 32'h0, value);
+    endtask
+
+    task read_all_registers();
+      bit [31:0] value;
+      for (int address = 0; address <= 8'h20; address += 4) begin
+        read_register(address, value);
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // traffic
+
+    task run_traffic(int cycles);
+      traffic_attached = 1'b1;
+      idle(cycles);
+      traffic_attached = 1'b0;
+    endtask
+
+    // stops new requests and lets every block in flight finish
+    task drain();
+      int saved;
+      saved = traffic.request_percent;
+      traffic.request_percent = 0;
+      traffic_attached = 1'b1;
+      for (int i = 0; i < 2000 && !traffic.idle(); i++) begin
+        tick(idle_inputs());
+      end
+      if (!traffic.idle()) begin
+        fail("traffic did not drain");
+      end
+      traffic_attached = 1'b0;
+      idle(12);
+      traffic.request_percent = saved;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // directed stimulus
+
+    // A PC whose request on `thread` now reads set `set` of table `table_number`
+    // and, in slot `slot` with offset `offset`, carries tag `tag`.
+    function bit [42:0] target_pc(bit thread, int table_number, int slot, bit [4:0] offset, bit [6:0] set,
+                                            bit [11:0] tag, bit [4:0] column);
+      bit [42:0] p;
+      bit [11:0] wanted_tag;
+      bit [6:0] wanted_index;
+      wanted_index = set ^ model.index_fold[thread][table_number];
+      wanted_tag = tag ^ model.tag_fold[thread][table_number] ^ {offset, 7'b0};
+      p = random.next();
+      p[11:7] = column;
+      p[42:31] = p[42:31] ^ tag_hash(p) ^ wanted_tag;
+      p[6:0] = p[6:0] ^ index_hash(p) ^ wanted_index;
+      return p;
+    endfunction
+
+    // a column whose base counters of the given slots read weakly not-taken
+    function bit [4:0] quiet_column(bit [6:0] row, bit [3:0] slots);
+      for (int tries = 0; tries < 64; tries++) begin
+        bit [4:0] column;
+        bit quiet;
+        column = random.below(32);
+        quiet = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          bit [63:0] value;
+          value = model.visible_row(1'b1, s, 1'b0, row, cycle + 8);
+          if (slots[s] && value[2 * column +: 2] != 2'b01) begin
+            quiet = 1'b0;
+          end
+        end
+        if (quiet) begin
+          return column;
+        end
+      end
+      return random.below(32);
+    endfunction
+
+    function bit [19:0] random_offsets();
+      return random.next();
+    endfunction
+
+    // the model's prediction for a request presented in the next cycle
+    function block_record preview(bit thread, bit [42:0] pc, bit [3:0] mask, bit [19:0] offsets);
+      return model.evaluate(thread, pc, mask, offsets, cycle + 1);
+    endfunction
+
+    // Directed cases pick their PCs through the model, so that no stray tag
+    // match spoils a setup. The histories of these cases are mostly zeros, in
+    // which many tables share a fold and an entry of an earlier case can
+    // alias; a case that meets one stirs the history and starts again.
+    function bit no_stray_hit(block_record record, bit [3:0] mask, bit [MaxTables-1:0] allowed);
+      for (int s = 0; s < 4; s++) begin
+        if (mask[s] && (record.hits[s] & ~allowed) != 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function bit clean_pc(bit thread, bit [3:0] mask, bit [19:0] offsets, output bit [42:0] pc);
+      for (int tries = 0; tries < 20; tries++) begin
+        pc = random.next();
+        if (no_stray_hit(preview(thread, pc, mask, offsets), mask, '0)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // target_pc, with weakly not-taken base counters and tag matches only in
+    // the tables that `allowed` names (default the target table). The other
+    // tables' sets and tags do not depend on the PC's free bits, so one try
+    // decides.
+    function bit clean_target(bit thread, int table_number, int slot, bit [6:0] set, bit [11:0] tag, bit [3:0] mask,
+                              bit [19:0] offsets, bit [MaxTables-1:0] allowed, output bit [42:0] pc);
+      if (allowed == 0) begin
+        allowed = MaxTables'(1) << table_number;
+      end
+      pc = target_pc(thread, table_number, slot, offsets[5 * slot +: 5], set, tag,
+                     quiet_column(set ^ model.index_fold[thread][table_number], mask));
+      return no_stray_hit(preview(thread, pc, mask, offsets), mask, allowed);
+    endfunction
+
+    // Shifts random bits into a thread's history: blocks flushed at a random
+    // slot with a random outcome.
+    task stir(bit thread, int steps);
+      for (int i = 0; i < steps; i++) begin
+        block_record record;
+        longint accepted;
+        bit [1:0] slot;
+        bit outcome;
+        present_fresh(thread, 4'b1111, record);
+        await_delivery(record);
+        slot = random.below(4);
+        outcome = random.chance(50);
+        flush_block(record, slot, outcome, accepted);
+      end
+      idle(3);
+    endtask
+
+    function bit request_allowed(longint at, bit thread);
+      if (presented_cycle == at - 1 && presented_thread == thread) begin
+        return 1'b0;
+      end
+      if (at - thread_flush_cycle[thread] >= 1 && at - thread_flush_cycle[thread] <= 3) begin
+        return 1'b0;
+      end
+      return at >= model.first_cycle;
+    endfunction
+
+    // A fresh block's PC and offsets are drawn in two statements, because
+    // simulators evaluate the arguments of one call in different orders.
+    function port_inputs fresh_request(bit thread, bit [3:0] mask);
+      bit [42:0] pc;
+      bit [19:0] offsets;
+      pc = random.next();
+      offsets = random_offsets();
+      return request_inputs(thread, pc, mask, offsets);
+    endfunction
+
+    task present_fresh(bit thread, bit [3:0] mask, output block_record record);
+      port_inputs inputs;
+      inputs = fresh_request(thread, mask);
+      present(thread, inputs.request_pc, mask, inputs.request_offsets, record);
+    endtask
+
+    function port_inputs request_inputs(bit thread, bit [42:0] pc, bit [3:0] mask, bit [19:0] offsets);
+      port_inputs inputs;
+      inputs = new();
+      inputs.request_valid = 1'b1;
+      inputs.request_thread = thread;
+      inputs.request_pc = pc;
+      inputs.request_mask = mask;
+      inputs.request_offsets = offsets;
+      return inputs;
+    endfunction
+
+    // presents a request in the next cycle in which its thread may go
+    task present(bit thread, bit [42:0] pc, bit [3:0] mask, bit [19:0] offsets, output block_record record);
+      while (!request_allowed(cycle + 1, thread) || flight_window(thread) >= 28) begin
+        if (flight_window(thread) >= 28) begin
+          retire_outstanding();
+        end else begin
+          tick(idle_inputs());
+        end
+      end
+      tick(request_inputs(thread, pc, mask, offsets));
+      record = last_served;
+      if (record == null) begin
+        fail($sformatf("directed request of thread %0d not served", thread));
+      end
+    endtask
+
+    task await_delivery(block_record record);
+      while (record != null && cycle < record.delivery_cycle) begin
+        tick(idle_inputs());
+      end
+    endtask
+
+    task update_block(block_record record, bit [3:0] executed, bit [3:0] outcome, output longint accepted,
+                                output update_result result);
+      port_inputs inputs;
+      inputs = new();
+      inputs.update_valid = 1'b1;
+      inputs.update_id = record.id;
+      inputs.update_pc = record.pc;
+      inputs.update_offsets = record.offsets;
+      inputs.update_executed = executed;
+      inputs.update_outcome = outcome & executed;
+      do begin
+        tick(inputs);
+      end while (!last_update_accepted);
+      accepted = cycle;
+      result = last_update;
+    endtask
+
+    task flush_block(block_record record, bit [1:0] slot, bit outcome, output longint accepted);
+      port_inputs inputs;
+      inputs = new();
+      inputs.flush_valid = 1'b1;
+      inputs.flush_id = record.id;
+      inputs.flush_slot = slot;
+      inputs.flush_outcome = outcome;
+      do begin
+        tick(inputs);
+      end while (!last_flush_accepted);
+      accepted = cycle;
+    endtask
+
+    task await_landing(update_result result);
+      while (cycle < result.landing) begin
+        tick(idle_inputs());
+      end
+    endtask
+
+    // updates that train nothing, for blocks that directed cases leave in flight
+    task retire_outstanding();
+      for (int thread = 0; thread < 2; thread++) begin
+        for (int i = 0; i < live_id[thread].size(); i++) begin
+          if (!live_updated[thread][i]) begin
+            block_record record;
+            longint accepted;
+            update_result result;
+            record = model.metadata[live_id[thread][i]];
+            update_block(record, 4'b0000, 4'b0000, accepted, result);
+          end
+        end
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // model self-test, on hand-worked cases
+
+    task model_self_test();
+      bpu_model scratch;
+      bit [3:0] bits;
+      int count;
+      int failures;
+      random_source local_random;
+      failures = 0;
+
+      // hashes
+      if (index_hash(43'h1 << 42) != (inject == "model" ? 7'h02 : 7'h01) || tag_hash(43'h1 << 42) != 12'h800) failures++;
+      if (index_hash(43'h7f) != 7'h7f || tag_hash(43'h7f) != 12'h000) failures++;
+      if (index_hash(43'h1 << 18) != 7'h10 || tag_hash(43'h1 << 18) != 12'h800) failures++;
+      if (base_column(43'h1f << 7) != 5'h1f) failures++;
+
+      // shift counts: mask 1111 slot 1 taken shifts 0 then 1; mask 1010 not taken shifts two zeros
+      count = block_bits(4'b1111, 1'b1, 1, bits);
+      if (count != 2 || bits[1:0] != 2'b10) failures++;
+      count = block_bits(4'b1010, 1'b0, 0, bits);
+      if (count != 2 || bits[1:0] != 2'b00) failures++;
+      count = block_bits(4'b0000, 1'b0, 0, bits);
+      if (count != 0) failures++;
+      count = block_bits(4'b0100, 1'b1, 2, bits);
+      if (count != 1 || bits[0] != 1'b1) failures++;
+      count = block_bits(4'b1011, 1'b1, 3, bits);
+      if (count != 3 || bits[2:0] != 3'b100) failures++;
+
+      // folds kept step by step equal folds recomputed from the history
+      scratch = new();
+      scratch.configure(32'h0000_0401);
+      local_random = new(seed + 17);
+      for (int block = 0; block < 300; block++) begin
+        int shifts;
+        shifts = local_random.below(5);
+        scratch.shift_thread(1'b0, shifts, local_random.next());
+        for (int j = 0; j < scratch.tables; j++) begin
+          if (scratch.index_fold[0][j] != index_fold_of(scratch.history[0], scratch.lengths[j])
+              || scratch.tag_fold[0][j] != tag_fold_of(scratch.history[0], scratch.lengths[j])) begin
+            failures++;
+          end
+        end
+      end
+
+      // one bit through a length-6 fold: in at bit 0, at bit 5 five blocks on, then out
+      scratch = new();
+      scratch.configure(32'h0000_0401);
+      scratch.shift_thread(1'b1, 1, 4'b0001);
+      if (scratch.index_fold[1][0] != 7'h01 || scratch.tag_fold[1][0] != 12'h001) failures++;
+      scratch.shift_thread(1'b1, 4, 4'b0000);
+      scratch.shift_thread(1'b1, 1, 4'b0000);
+      if (scratch.index_fold[1][0] != 7'h20 || scratch.tag_fold[1][0] != 12'h020) failures++;
+      scratch.shift_thread(1'b1, 1, 4'b0000);
+      if (scratch.index_fold[1][0] != 7'h00 || scratch.tag_fold[1][0] != 12'h000) failures++;
+
+      // targeted PCs reach their set and tag
+      for (int i = 0; i < 50; i++) begin
+        bit [42:0] p;
+        bit [6:0] set;
+        bit [11:0] tag;
+        bit [4:0] offset;
+        int j;
+        set = random.next();
+        tag = random.next();
+        offset = random.next();
+        j = random.below(model.tables);
+        p = target_pc(i % 2, j, 0, offset, set, tag, 5'd9);
+        if ((index_hash(p) ^ model.index_fold[i % 2][j]) != set
+            || (tag_hash(p) ^ model.tag_fold[i % 2][j] ^ {offset, 7'b0}) != tag || base_column(p) != 5'd9) begin
+          failures++;
+        end
+      end
+
+      directed_checks += 64;
+      if (failures != 0) begin
+        fail($sformatf("model self-test: %0d hand-worked cases failed", failures));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // runs
+
+    // sustained throughput: a request every cycle, updates flowing, no flush
+    task run_workload();
+      longint delivered;
+      real start_ns;
+      traffic = new(random, 48, 85);
+      // One update port serves one prediction a cycle only if blocks resolve
+      // at the rate they are predicted, so the latency is fixed here.
+      traffic.flushes = 1'b0;
+      traffic.latency_low = 6;
+      traffic.latency_high = 6;
+      traffic_attached = 1'b1;
+      idle(model.first_cycle + WalkCycles + 600 - cycle);
+
+      start_ns = $realtime;
+      delivered = 0;
+      for (int i = 0; i < 1000; i++) begin
+        if (inject == "alternation" && i == 500) begin
+          traffic_attached = 1'b0;
+          tick(request_inputs(presented_thread, 43'h1234, 4'b0001, 20'h0));
+          traffic_attached = 1'b1;
+        end else begin
+          tick(idle_inputs());
+        end
+        if (pred_valid === 1'b1) begin
+          delivered++;
+        end
+      end
+      $display("FIGURE blocks_per_kcycle %0d", delivered);
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      if (delivered != 1000) begin
+        fail($sformatf("%0d predictions in 1000 cycles of full load", delivered));
+      end
+      drain();
+      read_all_registers();
+      $display("workload: %0d blocks, %0d of %0d executed slots mispredicted",
+               traffic.resolved_blocks, traffic.slots_wrong, traffic.slots_executed);
+    endtask
+
+    // the branch unit with flushes, register reads alongside; the phases
+    // differ in load, update backlog and resolution latency
+    task run_random();
+      int request_percent [4] = '{85, 100, 60, 95};
+      int update_percent [4] = '{85, 100, 45, 90};
+      int latency_high [4] = '{20, 6, 30, 40};
+      traffic = new(random, 40, 70);
+      if (inject == "flight") begin
+        traffic.flight_limit = 40;
+        traffic.latency_low = 60;
+        traffic.latency_high = 80;
+      end
+      if (inject == "restore") begin
+        traffic.squash_requests = 1'b0;
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        if (enable_phases != 0 && phase > 0) begin
+          bit [31:0] control;
+          control = (phase == 3) ? 32'h3 : {30'd0, random.next()};
+          write_register(AddressControl, control);
+          $display("phase %0d: CTRL 0x%0x", phase, control);
+        end
+        traffic.request_percent = request_percent[phase];
+        traffic.update_percent = update_percent[phase];
+        if (inject != "flight") begin
+          traffic.latency_high = latency_high[phase];
+        end
+        background_reads = 30;
+        traffic_attached = 1'b1;
+        for (int i = 0; i < 2000; i++) begin
+          if (inject == "restore" && traffic.flush_accepted_cycle[0] == cycle - 1) begin
+            traffic_attached = 1'b0;
+            tick(idle_inputs());
+            tick(request_inputs(1'b0, 43'h55, 4'b0001, 20'h0));
+            traffic_attached = 1'b1;
+          end
+          tick(idle_inputs());
+        end
+        background_reads = 0;
+        drain();
+        read_all_registers();
+      end
+      $display("random: %0d blocks resolved, %0d mispredicted, %0d flushes, %0d updates, %0d of %0d slots mispredicted",
+               traffic.resolved_blocks, traffic.mispredicted_blocks, traffic.flushes_accepted, traffic.updates_accepted,
+               traffic.slots_wrong, traffic.slots_executed);
+    endtask
+
+    // core reset alone in mid-traffic, with a request in cycle F and an update
+    // and a flush offered during the walk
+    task run_core_reset();
+      bit [31:0] value;
+      traffic = new(random, 40, 70);
+      traffic.request_percent = 100;
+      traffic.latency_high = 8;
+      for (int round = 0; round < 3; round++) begin
+        // registers away from their reset values
+        write_register(AddressAgePeriod, 32'h1234 + round);
+        contract_waived = 1'b1;
+        while (!request_allowed(cycle + 1, 1'b0) || !request_allowed(cycle + 2, 1'b0)) begin
+          tick(idle_inputs());
+        end
+        tick(request_inputs(1'b0, 43'h100 + round, 4'b0001, 20'h0));
+        tick(request_inputs(1'b0, 43'h200 + round, 4'b0001, 20'h0));
+        contract_waived = 1'b0;
+        idle(4);
+        retire_outstanding();
+
+        traffic_attached = 1'b1;
+        idle(300 + random.below(100));
+        if (round == 1) begin
+          // into a flush's restore
+          for (int i = 0; i < 400 && !last_flush_accepted; i++) begin
+            tick(idle_inputs());
+          end
+        end
+        update_offered_in_walk = 1'b0;
+        core_reset(round == 2 ? 0 : 3 + 4 * round, 0.07 + 0.13 * round);
+        $display("core reset %0d: asserted in cycle %0d, F is cycle %0d", round, reset_assert_cycle, model.first_cycle);
+
+        // registers read during the walk
+        read_register(AddressStatus, value);
+        read_register(AddressAgePeriod, value);
+        read_register(AddressControl, value);
+        while (cycle < model.first_cycle + WalkCycles + 40) begin
+          tick(idle_inputs());
+        end
+        read_register(AddressStatus, value);
+        if (!update_offered_in_walk) begin
+          fail("no update was offered during the walk");
+        end
+        if (first_served_cycle != model.first_cycle) begin
+          fail($sformatf("first request served in cycle %0d, F is cycle %0d", first_served_cycle, model.first_cycle));
+        end
+        directed_checks++;
+        idle(200);
+        traffic_attached = 1'b0;
+        drain();
+        read_all_registers();
+      end
+    endtask
+
+    // register port reset alone, in mid-traffic and mid-access
+    task run_cfg_reset();
+      bit [31:0] value;
+      real delays [8] = '{1.3, 6.7, 13.1, 21.9, 27.3, 33.7, 41.1, 52.9};
+      traffic = new(random, 40, 70);
+      traffic.request_percent = 90;
+      traffic_attached = 1'b1;
+      idle(200);
+      foreach (delays[i]) begin
+        bit [7:0] address;
+        address = (i % 2 == 0) ? AddressPredictions : AddressControl;
+        while (job_busy) begin
+          tick(idle_inputs());
+        end
+        post_access(1'b0, address, 32'h0);
+        while (port_state == PortIdle) begin
+          tick(idle_inputs());
+        end
+        cfg_reset_pulses = 0;
+        fork
+          begin
+            #(delays[i]);
+            assert_cfg_reset();
+            #(cfg_period * (2.0 + 0.37 * (i % 3)));
+            cfg_rst_n = 1'b1;
+            -> drive_pins;
+            cfg_reset_pulses++;
+          end
+        join_none
+        while (cfg_reset_pulses == 0) begin
+          tick(idle_inputs());
+        end
+        // an access in the first cfg_clk cycle after the release
+        post_access(1'b0, address, 32'h0);
+        while (job_busy) begin
+          tick(idle_inputs());
+        end
+        if (job_aborted || !job_checked) begin
+          fail("register access after the register port reset did not complete");
+        end
+        directed_checks++;
+        idle(30 + random.below(40));
+      end
+      traffic_attached = 1'b0;
+      drain();
+      read_all_registers();
+    endtask
+
+    // every register, and a core reset during each phase of a handshake
+    task run_registers();
+      bit [31:0] value;
+      bit [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h0000_0003};
+      traffic = new(random, 40, 70);
+      traffic.request_percent = 50;
+
+      read_register(AddressRevision, value);
+      foreach (patterns[i]) begin
+        write_register(AddressControl, patterns[i] & 32'hffff_fffb);
+        read_register(AddressControl, value);
+        write_register(AddressAgePeriod, patterns[i]);
+        read_register(AddressAgePeriod, value);
+      end
+      write_register(AddressAgePeriod, 32'h0);
+
+      // sticky status bits and write-one-to-clear
+      make_alternation_drop();
+      make_restore_drop();
+      read_register(AddressStatus, value);
+      write_register(AddressStatus, 32'h0000_0004);
+      read_register(AddressStatus, value);
+      write_register(AddressStatus, 32'h0000_0001);
+      read_register(AddressStatus, value);
+      write_register(AddressStatus, 32'h0000_0002);
+      read_register(AddressStatus, value);
+
+      // counters under traffic, then cleared in a quiet spell
+      traffic_attached = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        read_register(AddressPredictions + 4 * (i % 5), value);
+      end
+      traffic_attached = 1'b0;
+      drain();
+      read_all_registers();
+      for (int address = AddressPredictions; address <= AddressAllocations; address += 4) begin
+        write_register(address, random.next());
+      end
+      read_all_registers();
+
+      // addresses outside the map, and the ignored low address bits
+      for (int i = 0; i < 6; i++) begin
+        bit [7:0] address;
+        address = 8'h24 + 8'(random.below(56)) * 4;
+        write_register(address, 32'hffff_ffff);
+        read_register(address, value);
+      end
+      read_all_registers();
+      read_register(8'h03, value);
+      read_register(8'h22, value);
+      write_register(8'h05, 32'h0000_0077);
+      read_register(AddressAgePeriod, value);
+      write_register(8'h06, 32'h0);
+
+      // core reset in each phase of a read and of a write
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int phase = 0; phase < 6; phase++) begin
+          register_reset_case(kind == 1, phase);
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (reset_phase_seen[p] == 0) begin
+          fail($sformatf("no core reset hit handshake phase req %0d ack %0d", p[1], p[0]));
+        end
+      end
+    endtask
+
+    // A core reset at a chosen point of one access: the access must finish with
+    // the registers' values after the reset.
+    task register_reset_case(bit write, int phase);
+      bit [31:0] value;
+      bit done;
+      write_register(AddressControl, 32'h1);
+      while (job_busy) begin
+        tick(idle_inputs());
+      end
+      if (write) begin
+        post_access(1'b1, AddressControl, 32'h2);
+      end else begin
+        post_access(1'b0, AddressControl, 32'h0);
+      end
+      while (port_state == PortIdle) begin
+        tick(idle_inputs());
+      end
+      done = 1'b0;
+      case (phase)
+        // request high, before the core has seen it
+        0: idle(1);
+        // request high, the core has answered, the acknowledge on its way back
+        1: idle(6);
+        2: idle(12);
+        // acknowledge high, request still high
+        3: begin
+          while (cfg_ack !== 1'b1) begin
+            tick(idle_inputs());
+          end
+          @(posedge cfg_clk);
+          #1.1;
+        end
+        // request low, acknowledge still high
+        4: begin
+          while (cfg_ack !== 1'b1) begin
+            tick(idle_inputs());
+          end
+          while (cfg_req !== 1'b0) begin
+            tick(idle_inputs());
+          end
+        end
+        // acknowledge dropping
+        default: begin
+          while (job_busy) begin
+            tick(idle_inputs());
+          end
+        end
+      endcase
+      core_reset(4, 0.29);
+      while (job_busy) begin
+        tick(idle_inputs());
+      end
+      if (!job_checked && !write) begin
+        fail($sformatf("read across a core reset in phase %0d did not complete", phase));
+      end
+      read_register(AddressControl, value);
+      directed_checks++;
+      while (cycle < model.first_cycle + WalkCycles + 8) begin
+        tick(idle_inputs());
+      end
+    endtask
+
+    // a second request of a thread in consecutive cycles
+    task make_alternation_drop();
+      block_record record;
+      bit [42:0] pc;
+      pc = random.next();
+      contract_waived = 1'b1;
+      while (!request_allowed(cycle + 1, 1'b0) || !request_allowed(cycle + 2, 1'b0)) begin
+        tick(idle_inputs());
+      end
+      tick(request_inputs(1'b0, pc, 4'b0011, random_offsets()));
+      tick(request_inputs(1'b0, pc + 1, 4'b0011, random_offsets()));
+      if (last_outcome != DroppedAlternation) begin
+        fail("the model did not drop the second request of a thread");
+      end
+      contract_waived = 1'b0;
+      idle(4);
+      retire_outstanding();
+    endtask
+
+    // a request of a thread one to three cycles after its flush
+    task make_restore_drop();
+      block_record record;
+      longint accepted;
+      present_fresh(1'b1, 4'b0001, record);
+      await_delivery(record);
+      flush_block(record, 2'd0, 1'b1, accepted);
+      contract_waived = 1'b1;
+      tick(fresh_request(1'b1, 4'b0001));
+      if (last_outcome != DroppedRestore) begin
+        fail("the model did not drop a request in the restore window");
+      end
+      contract_waived = 1'b0;
+      idle(4);
+      retire_outstanding();
+    endtask
+
+    // drop and squash rules, with STATUS and the counters
+    task run_drops();
+      block_record record;
+      block_record older;
+      block_record younger;
+      longint accepted;
+      bit [31:0] value;
+
+      // alternation: the second is dropped, the third served
+      contract_waived = 1'b1;
+      while (!request_allowed(cycle + 1, 1'b0)) begin
+        tick(idle_inputs());
+      end
+      tick(fresh_request(1'b0, 4'b1111));
+      tick(fresh_request(1'b0, 4'b1111));
+      expect_outcome(DroppedAlternation, "second request of a thread");
+      tick(fresh_request(1'b0, 4'b1111));
+      expect_outcome(Served, "request after a dropped one");
+      tick(fresh_request(1'b1, 4'b1111));
+      expect_outcome(Served, "other thread");
+      contract_waived = 1'b0;
+      idle(4);
+      read_register(AddressStatus, value);
+      write_register(AddressStatus, 32'h1);
+      read_register(AddressStatus, value);
+      retire_outstanding();
+
+      // squash in S0: a request of the thread in the flush cycle, no status
+      for (int position = 0; position < 4; position++) begin
+        present_fresh(1'b0, 4'b0101, record);
+        await_delivery(record);
+        idle(1);
+        if (position == 0) begin
+          port_inputs inputs;
+          inputs = fresh_request(1'b0, 4'b0001);
+          inputs.flush_valid = 1'b1;
+          inputs.flush_id = record.id;
+          inputs.flush_slot = 2'd2;
+          inputs.flush_outcome = 1'b0;
+          while (fl_ready !== 1'b1) begin
+            tick(idle_inputs());
+          end
+          tick(inputs);
+          expect_outcome(Squashed, "request in its thread's flush cycle");
+          if (!last_flush_accepted) begin
+            fail("flush not accepted");
+          end
+          idle(4);
+        end else begin
+          // restore window: one request 1, 2 or 3 cycles after the flush
+          flush_block(record, 2'd2, 1'b1, accepted);
+          contract_waived = 1'b1;
+          idle(position - 1);
+          tick(fresh_request(1'b0, 4'b0001));
+          expect_outcome(DroppedRestore, $sformatf("request %0d cycles after its flush", position));
+          contract_waived = 1'b0;
+          idle(4 - position);
+          present_fresh(1'b0, 4'b0001, younger);
+          if (younger != null && younger.id != {record.id[5], record.id[4:0] + 5'd1}) begin
+            fail($sformatf("block after a flush of %0d has ID %0d", record.id, younger.id));
+          end
+          directed_checks++;
+        end
+        read_register(AddressStatus, value);
+        write_register(AddressStatus, 32'h3);
+        retire_outstanding();
+      end
+
+      // squash in S1 and S2: the thread's requests one and two cycles before the flush
+      for (int stage = 1; stage <= 2; stage++) begin
+        present_fresh(1'b0, 4'b0011, record);
+        await_delivery(record);
+        idle(2);
+        while (fl_ready !== 1'b1 || !request_allowed(cycle + 1, 1'b0)) begin
+          tick(idle_inputs());
+        end
+        if (stage == 2) begin
+          tick(fresh_request(1'b0, 4'b0011));
+          tick(fresh_request(1'b1, 4'b0011));
+        end else begin
+          tick(fresh_request(1'b1, 4'b0011));
+          tick(fresh_request(1'b0, 4'b0011));
+        end
+        flush_block(record, 2'd1, 1'b0, accepted);
+        idle(6);
+        read_register(AddressStatus, value);
+        retire_outstanding();
+      end
+
+      // the counters, exactly, in a quiet spell
+      idle(10);
+      read_all_registers();
+      for (int address = AddressPredictions; address <= AddressAllocations; address += 4) begin
+        write_register(address, 32'h0);
+      end
+      read_all_registers();
+    endtask
+
+    function void expect_outcome(int outcome, string what);
+      directed_checks++;
+      if (last_outcome != outcome) begin
+        fail($sformatf("%s: model outcome %0d, expected %0d", what, last_outcome, outcome));
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // directed cases for the review findings
+
+    // Flushes back to an anchor block, so the next request of the thread sees
+    // the same history each time, then presents and trains one block there.
+    task context_step(block_record anchor, bit [42:0] pc, bit [19:0] offsets, int slot, bit correct,
+                      output block_record record);
+      longint accepted;
+      update_result result;
+      flush_block(anchor, 2'd0, 1'b0, accepted);
+      present(anchor.thread, pc, 4'b0001 << slot, offsets, record);
+      await_delivery(record);
+      update_block(record, 4'b0001 << slot, (correct ? record.direction : ~record.direction), accepted, result);
+      await_landing(result);
+    endtask
+
+    // a block to flush back to, and the thread left at the context after it
+    task new_context(bit thread, output block_record anchor);
+      longint accepted;
+      present_fresh(thread, 4'b0001, anchor);
+      await_delivery(anchor);
+      flush_block(anchor, 2'd0, 1'b0, accepted);
+      idle(3);
+    endtask
+
+    task start_again(string what, int attempt);
+      retire_outstanding();
+      if (attempt == 3) begin
+        fail($sformatf("%s: no clean setup in four attempts", what));
+      end
+      stir(1'b0, 6);
+      stir(1'b1, 6);
+    endtask
+
+    // R1, one partition: a context climbs to the partition's lowest table
+    // and makes that entry useful; a second context on the same set then has
+    // to allocate in way 1. In partition 0 the climb stops one table higher,
+    // because the base counter that the first step trains agrees with table 0.
+    task useful_way_attempt(int p, output bit done);
+      block_record anchor;
+      block_record record;
+      bit [42:0] pc;
+      bit [19:0] offsets;
+      int slot;
+      int target;
+      bit [6:0] set;
+      bit [11:0] tag;
+
+      done = 1'b0;
+      target = (p == 0) ? 1 : p * model.tables_per_partition;
+      slot = random.below(4);
+      offsets = random_offsets();
+      new_context(p % 2, anchor);
+      if (!clean_pc(anchor.thread, 4'b0001 << slot, offsets, pc)) begin
+        return;
+      end
+      context_step(anchor, pc, offsets, slot, 1'b0, record);
+      for (int level = 0; level < target; level++) begin
+        context_step(anchor, pc, offsets, slot, 1'b1, record);
+        context_step(anchor, pc, offsets, slot, 1'b0, record);
+      end
+      context_step(anchor, pc, offsets, slot, 1'b1, record);
+      if (record.provider_table[slot] != target) begin
+        return;
+      end
+      set = index_hash(pc) ^ record.index_fold[target];
+      tag = tag_hash(pc) ^ record.tag_fold[target] ^ {offsets[5 * slot +: 5], 7'b0};
+      retire_outstanding();
+
+      new_context(!(p % 2), anchor);
+      offsets = random_offsets();
+      if (!clean_target(anchor.thread, target, slot, set, tag ^ 12'h5a3, 4'b0001 << slot, offsets, '0, pc)) begin
+        return;
+      end
+      for (int level = 0; level <= target + 1; level++) begin
+        context_step(anchor, pc, offsets, slot, 1'b0, record);
+      end
+      done = record.provider_table[slot] == target && record.provider_way[slot] == 1'b1;
+    endtask
+
+    // R1, one context up through every table
+    task every_table_attempt(output bit done);
+      block_record anchor;
+      block_record record;
+      bit [42:0] pc;
+      bit [19:0] offsets;
+      int slot;
+      done = 1'b0;
+      slot = random.below(4);
+      offsets = random_offsets();
+      new_context(1'b0, anchor);
+      if (!clean_pc(anchor.thread, 4'b0001 << slot, offsets, pc)) begin
+        return;
+      end
+      for (int level = 0; level <= model.tables; level++) begin
+        context_step(anchor, pc, offsets, slot, 1'b0, record);
+      end
+      done = record.provider_table[slot] == model.tables - 1;
+    endtask
+
+    // R1: providers in every partition and both ways, each prediction checked
+    // against the model entry by entry
+    task providers_case();
+      bit done;
+      for (int p = 0; p < Partitions; p++) begin
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          useful_way_attempt(p, done);
+          if (done) begin
+            break;
+          end
+          start_again($sformatf("R1 partition %0d", p), attempt);
+        end
+        retire_outstanding();
+      end
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        every_table_attempt(done);
+        if (done) begin
+          break;
+        end
+        start_again("R1 climb through every table", attempt);
+      end
+      retire_outstanding();
+
+      for (int p = 0; p < Partitions; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          int seen;
+          seen = 0;
+          for (int l = 0; l < model.tables_per_partition; l++) begin
+            seen += model.provider_seen[p * model.tables_per_partition + l][w];
+          end
+          $display("R1: partition %0d way %0d provided %0d predictions", p, w, seen);
+          if (seen == 0) begin
+            fail($sformatf("R1: no provider from partition %0d way %0d", p, w));
+          end
+        end
+      end
+      for (int j = 0; j < model.tables; j++) begin
+        if (model.provider_seen[j][0] == 0) begin
+          fail($sformatf("R1: table %0d never provided a prediction", j));
+        end
+      end
+      directed_checks++;
+    endtask
+
+    // R2: an allocation between a block's prediction and its update; the
+    // stale update then rewrites the whole entry.
+    task stale_update_attempt(output bit done);
+      block_record anchor;
+      block_record stale;
+      block_record intruder;
+      block_record probe;
+      bit [42:0] pc;
+      bit [42:0] intruder_pc;
+      bit [19:0] offsets;
+      bit [19:0] intruder_offsets;
+      int slot;
+      bit [6:0] set;
+      bit [11:0] tag;
+      bit [11:0] intruder_tag;
+      longint accepted;
+      update_result result;
+
+      // an entry in table 0, then a block that it provides, held back
+      done = 1'b0;
+      slot = random.below(4);
+      offsets = random_offsets();
+      new_context(1'b0, anchor);
+      if (!clean_pc(1'b0, 4'b0001 << slot, offsets, pc)) begin
+        return;
+      end
+      context_step(anchor, pc, offsets, slot, 1'b0, stale);
+      flush_block(anchor, 2'd0, 1'b0, accepted);
+      present(1'b0, pc, 4'b0001 << slot, offsets, stale);
+      await_delivery(stale);
+      if (stale.provider_table[slot] != 0) begin
+        return;
+      end
+      set = index_hash(pc) ^ stale.index_fold[0];
+      tag = tag_hash(pc) ^ stale.tag_fold[0] ^ {offsets[5 * slot +: 5], 7'b0};
+
+      // another context allocates over the entry
+      intruder_offsets = random_offsets();
+      intruder_tag = tag ^ 12'h3c5;
+      if (!clean_target(1'b1, 0, slot, set, intruder_tag, 4'b0001 << slot, intruder_offsets, '0, intruder_pc)) begin
+        return;
+      end
+      present(1'b1, intruder_pc, 4'b0001 << slot, intruder_offsets, intruder);
+      await_delivery(intruder);
+      if (intruder.provider_table[slot] != NoProvider || intruder.direction[slot] != 1'b0
+          || !intruder.candidate_valid[0][slot] || intruder.candidate_table[0][slot] != 0
+          || intruder.candidate_way[0][slot] != stale.provider_way[slot]) begin
+        return;
+      end
+      update_block(intruder, 4'b0001 << slot, 4'b1111, accepted, result);
+
+      // the stale update lands after it
+      update_block(stale, 4'b0001 << slot, stale.direction, accepted, result);
+      await_landing(result);
+      idle(2);
+      done = 1'b1;
+
+      // the intruder's context now misses, the stale block's context hits
+      for (int tries = 0; tries < 4; tries++) begin
+        if (clean_target(1'b1, 0, slot, set, intruder_tag, 4'b0001 << slot, intruder_offsets, '0, intruder_pc)) begin
+          break;
+        end
+        stir(1'b1, 2);
+      end
+      present(1'b1, intruder_pc, 4'b0001 << slot, intruder_offsets, probe);
+      await_delivery(probe);
+      if (probe.provider_table[slot] == 0 || probe.direction[slot] != 1'b0) begin
+        fail("R2: the intruding entry survived the stale update in the model");
+      end
+      context_step(anchor, pc, offsets, slot, 1'b1, probe);
+      if (probe.provider_table[slot] != 0 || probe.provider_counter[slot] != 3'd5) begin
+        fail($sformatf("R2: stale block's entry has counter %0d in the model", probe.provider_counter[slot]));
+      end
+      directed_checks++;
+    endtask
+
+    task stale_update_case();
+      bit done;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        stale_update_attempt(done);
+        if (done) begin
+          break;
+        end
+        start_again("R2", attempt);
+      end
+      retire_outstanding();
+    endtask
+
+    // a PC whose base counter of one slot predicts taken, with no tag match
+    task taken_base_pc(int slot, output bit [42:0] pc, output bit [19:0] offsets);
+      for (int tries = 0; tries < 20; tries++) begin
+        block_record record;
+        longint accepted;
+        update_result result;
+        offsets = random_offsets();
+        if (!clean_pc(1'b0, 4'b1111, offsets, pc)) begin
+          stir(1'b0, 2);
+          continue;
+        end
+        present(1'b0, pc, 4'b1111, offsets, record);
+        await_delivery(record);
+        update_block(record, 4'b0001 << slot, 4'b1111, accepted, result);
+        await_landing(result);
+        if (record.provider_table[slot] == NoProvider && record.base_counter[slot] == 2'b01) begin
+          return;
+        end
+      end
+      fail("R3: no base counter trained");
+    endtask
+
+    // R3: every mask with every end slot, each followed by a probe whose
+    // prediction depends on the whole history
+    task end_slot_case();
+      bit [42:0] pcs [5];
+      bit [19:0] offsets [5];
+      int probe_table;
+      int probe_slot;
+      bit [6:0] probe_set;
+      bit [11:0] probe_tag;
+      bit found;
+
+      // base counters: slot e taken at pcs[e], none at pcs[4]
+      for (int e = 0; e < 4; e++) begin
+        taken_base_pc(e, pcs[e], offsets[e]);
+      end
+      offsets[4] = random_offsets();
+      void'(clean_pc(1'b0, 4'b1111, offsets[4], pcs[4]));
+
+      // a taken entry in a long table for the probes
+      found = 1'b0;
+      for (int j = model.tables - 1; j >= model.tables / 2 && !found; j--) begin
+        for (int row = 0; row < Rows && !found; row++) begin
+          for (int s = 0; s < 4 && !found; s++) begin
+            bit [15:0] entry;
+            entry = model.table_rows[j][0][row][16 * s +: 16];
+            if (entry[15:4] != 0 && entry[3:1] >= 4) begin
+              found = 1'b1;
+              probe_table = j;
+              probe_slot = s;
+              probe_set = row;
+              probe_tag = entry[15:4];
+            end
+          end
+        end
+      end
+      if (!found) begin
+        fail("R3: no taken entry in a long table to probe with");
+      end
+
+      for (int mask = 0; mask < 16; mask++) begin
+        for (int e = 0; e < 5; e++) begin
+          block_record record;
+          bit thread;
+          int wanted;
+          thread = (mask + e) % 2;
+          wanted = (e < 4 && mask[e]) ? e : 4;
+
+          // a stray tag match in this context: the other thread, or a stirred one
+          for (int tries = 0; tries < 6; tries++) begin
+            record = preview(thread, pcs[e], mask, offsets[e]);
+            if ((record.taken ? record.end_slot : 4) == wanted && no_stray_hit(record, mask, '0)) begin
+              break;
+            end
+            thread = !thread;
+            if (tries % 2 == 1) begin
+              stir(thread, 1);
+            end
+          end
+          present(thread, pcs[e], mask, offsets[e], record);
+          if (found) begin
+            block_record probe;
+            bit [19:0] probe_offsets;
+            bit [42:0] probe_pc;
+            probe_offsets = random_offsets();
+            for (int tries = 0; tries < 4; tries++) begin
+              if (clean_target(thread, probe_table, probe_slot, probe_set, probe_tag, 4'b0001 << probe_slot, probe_offsets,
+                               (MaxTables'(1) << (probe_table + 1)) - 1, probe_pc)) begin
+                break;
+              end
+              stir(thread, 1);
+            end
+            present(thread, probe_pc, 4'b0001 << probe_slot, probe_offsets, probe);
+            if (probe != null && (probe.provider_table[probe_slot] != probe_table || !probe.direction[probe_slot])) begin
+              fail("R3: probe does not hit its entry in the model");
+            end
+          end
+        end
+      end
+      idle(4);
+      retire_outstanding();
+      for (int mask = 0; mask < 16; mask++) begin
+        for (int e = 0; e < 5; e++) begin
+          if ((e == 4 || mask[e]) && model.end_seen[mask][e] == 0) begin
+            fail($sformatf("R3: mask %b never ended at slot %0d (4 for no taken slot)", mask[3:0], e));
+          end
+        end
+      end
+      directed_checks++;
+    endtask
+
+    // R6: reads of a set in the cycles around a write's landing. The final
+    // revision sees writes two edges early, whole entries; the base revision
+    // sees them only once landed. Variants: 0 allocation read with the old
+    // tag, 1 with the new tag, 2 provider rewrite that turns the direction,
+    // 3 two writes to the row in consecutive cycles, 4 an update accepted
+    // with a flush, which lands a cycle later.
+    task collision_attempt(int variant, output bit done);
+      block_record setup;
+      block_record writer;
+      block_record other;
+      block_record flushed;
+      block_record preview_record;
+      longint accepted;
+      update_result result;
+      bit [6:0] set;
+      int slot;
+      int second_slot;
+      bit [11:0] old_tag;
+      bit [11:0] new_tag;
+      bit [11:0] read_tag;
+      bit [19:0] offsets;
+      bit [19:0] writer_offsets;
+      bit [19:0] second_offsets;
+      bit [42:0] pc;
+      longint landing;
+      int telling;
+      bit ready;
+
+      // a set whose two entries for the slot are free
+      done = 1'b0;
+      ready = 1'b0;
+      for (int tries = 0; tries < 100 && !ready; tries++) begin
+        bit [63:0] way0;
+        bit [63:0] way1;
+        set = random.next();
+        slot = random.below(4);
+        way0 = model.table_rows[0][0][set];
+        way1 = model.table_rows[0][1][set];
+        ready = !way0[16 * slot] && !way1[16 * slot];
+      end
+      second_slot = (slot + 1 + random.below(3)) % 4;
+      offsets = random_offsets();
+      old_tag = random.next();
+      new_tag = old_tag ^ 12'h6b1;
+
+      // the old entry, taken, in way 0
+      if (!clean_target(1'b0, 0, slot, set, old_tag, 4'b0001 << slot, offsets, '0, pc)) begin
+        return;
+      end
+      present(1'b0, pc, 4'b0001 << slot, offsets, setup);
+      await_delivery(setup);
+      if (setup.direction[slot] || !setup.candidate_valid[0][slot] || setup.candidate_table[0][slot] != 0
+          || setup.candidate_way[0][slot] != 1'b0) begin
+        return;
+      end
+      update_block(setup, 4'b0001 << slot, 4'b1111, accepted, result);
+      await_landing(result);
+
+      // variant 2 rewrites the provider entry, the others allocate over it
+      read_tag = (variant == 1) ? new_tag : old_tag;
+      writer_offsets = random_offsets();
+      writer_offsets[5 * slot +: 5] = offsets[5 * slot +: 5];
+      if (!clean_target(1'b1, 0, slot, set, (variant == 2) ? old_tag : new_tag, 4'b0001 << slot, writer_offsets, '0, pc)) begin
+        return;
+      end
+      preview_record = preview(1'b1, pc, 4'b0001 << slot, writer_offsets);
+      if (variant == 2 ? (preview_record.provider_table[slot] != 0 || !preview_record.direction[slot])
+                       : (preview_record.direction[slot] || !preview_record.candidate_valid[0][slot]
+                          || preview_record.candidate_table[0][slot] != 0 || preview_record.candidate_way[0][slot] != 1'b0)) begin
+        return;
+      end
+      present(1'b1, pc, 4'b0001 << slot, writer_offsets, writer);
+      if (variant == 3) begin
+        // a second write to the row, one cycle later, in another slot, with a
+        // tag that the reads carry in that slot
+        second_offsets = random_offsets();
+        if (!clean_target(1'b0, 0, second_slot, set, read_tag ^ {second_offsets[5 * second_slot +: 5] ^ offsets[5 * slot +: 5], 7'b0},
+                          4'b0001 << second_slot, second_offsets, '0, pc)) begin
+          return;
+        end
+        present(1'b0, pc, 4'b0001 << second_slot, second_offsets, other);
+        if (other.direction[second_slot] || !other.candidate_valid[0][second_slot]
+            || other.candidate_table[0][second_slot] != 0 || other.candidate_way[0][second_slot] != 1'b0) begin
+          return;
+        end
+        await_delivery(other);
+        offsets[5 * second_slot +: 5] = second_offsets[5 * second_slot +: 5];
+      end
+      if (variant == 4) begin
+        present_fresh(1'b0, 4'b0001, flushed);
+        await_delivery(flushed);
+      end
+      await_delivery(writer);
+      while (fl_ready !== 1'b1 || upd_ready !== 1'b1) begin
+        tick(idle_inputs());
+      end
+
+      begin
+        port_inputs inputs;
+        inputs = new();
+        inputs.update_valid = 1'b1;
+        inputs.update_id = writer.id;
+        inputs.update_pc = writer.pc;
+        inputs.update_offsets = writer.offsets;
+        inputs.update_executed = 4'b0001 << slot;
+        inputs.update_outcome = (variant == 2) ? 4'b0000 : inputs.update_executed;
+        if (variant == 4) begin
+          inputs.flush_valid = 1'b1;
+          inputs.flush_id = flushed.id;
+          inputs.flush_slot = 2'd0;
+          inputs.flush_outcome = 1'b0;
+        end
+        tick(inputs);
+        if (!last_update_accepted || (variant == 4 && !last_flush_accepted)) begin
+          fail($sformatf("R6 variant %0d: update not accepted as planned", variant));
+        end
+        landing = last_update.landing;
+        if (variant == 3) begin
+          port_inputs second;
+          second = new();
+          second.update_valid = 1'b1;
+          second.update_id = other.id;
+          second.update_pc = other.pc;
+          second.update_offsets = other.offsets;
+          second.update_executed = 4'b0001 << second_slot;
+          second.update_outcome = second.update_executed;
+          tick(second);
+          if (!last_update_accepted) begin
+            fail("R6: second update not accepted");
+          end
+        end
+      end
+
+      // reads from three cycles before the landing to one after
+      while (cycle < landing - 4) begin
+        tick(idle_inputs());
+      end
+      telling = 0;
+      for (longint at = landing - 3; at <= landing + 1 + (variant == 3); at++) begin
+        bit thread;
+        bit [3:0] mask;
+        block_record early;
+        block_record late;
+        thread = at % 2;
+        if (!request_allowed(at, thread)) begin
+          thread = !thread;
+        end
+        mask = 4'b0001 << slot;
+        if (variant == 3) begin
+          mask = mask | (4'b0001 << second_slot);
+        end
+        // A provider rewrite that mispredicts also allocates in table 1.
+        void'(clean_target(thread, 0, slot, set, read_tag, mask, offsets, (variant == 2) ? 'b11 : 'b01, pc));
+        early = model.evaluate_with(thread, pc, mask, offsets, at, 0);
+        late = model.evaluate_with(thread, pc, mask, offsets, at, 2);
+        if (early.direction != late.direction) begin
+          telling++;
+        end
+        if (!request_allowed(at, thread)) begin
+          fail("R6: read cycle not available");
+        end
+        tick(request_inputs(thread, pc, mask, offsets));
+      end
+      idle(4);
+      done = telling >= 2;
+    endtask
+
+    task collision_case(int variant);
+      bit done;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        collision_attempt(variant, done);
+        if (done) begin
+          break;
+        end
+        start_again($sformatf("R6 variant %0d", variant), attempt);
+      end
+      directed_checks++;
+      retire_outstanding();
+    endtask
+
+    task run_directed();
+      providers_case();
+      stale_update_case();
+      end_slot_case();
+      for (int variant = 0; variant < 5; variant++) begin
+        collision_case(variant);
+      end
+      idle(10);
+      read_all_registers();
+    endtask
+
+    // useful-bit aging
+    task run_aging();
+      bit [31:0] value;
+      int steps;
+      traffic = new(random, 40, 70);
+      traffic.flushes = 1'b0;
+
+      // entries with useful bits set, through training
+      traffic_attached = 1'b1;
+      idle(1500);
+      traffic_attached = 1'b0;
+      drain();
+
+      // a few steps with a short period
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd5);
+      write_register(AddressControl, 32'h7);
+      idle(60);
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      idle(20);
+      $display("aging: %0d steps at period 5", aging_steps);
+      if (aging_steps < 5) begin
+        fail($sformatf("only %0d aging steps in 60 cycles at period 5", aging_steps));
+      end
+
+      // period 0 stops aging
+      write_register(AddressAgePeriod, 32'd0);
+      write_register(AddressControl, 32'h7);
+      idle(100);
+      write_register(AddressControl, 32'h3);
+
+      // aging under traffic, more than a full pass
+      steps = aging_steps;
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd9);
+      write_register(AddressControl, 32'h7);
+      traffic_attached = 1'b1;
+      idle(1400);
+      traffic_attached = 1'b0;
+      drain();
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      $display("aging: %0d steps at period 9", aging_steps - steps);
+      if (aging_steps - steps < 128) begin
+        fail("aging did not make a full pass");
+      end
+      read_all_registers();
+    endtask
+
+    task main();
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("inject=%s", inject)) begin
+        inject = "";
+      end
+      if (!$value$plusargs("enables=%d", enable_phases)) begin
+        enable_phases = 0;
+      end
+      trace = $test$plusargs("trace");
+      cycle_limit = 40000;
+
+      random = new(seed * 1000 + test_name.len());
+      model = new();
+      start_watchdog();
+      model_self_test();
+      started = 1'b1;
+      power_on_reset();
+      $display("test %s, seed %0d, clk %0.3f ns, cfg_clk %0.1f ns", test_name, seed, clk_period, cfg_period);
+
+      read_register(AddressRevision, revision_register);
+      if (revision_register[31:12] != 0 || (revision_register[7:0] != 1 && revision_register[7:0] != 2)
+          || revision_register[11:8] < 3 || revision_register[11:8] > 5) begin
+        fail($sformatf("REVISION reads 0x%08x", revision_register));
+        finish_run();
+      end
+      model.configure(revision_register);
+      $display("revision %0d, %0d tables per partition, writes seen up to %0d edges after the request",
+               model.revision, model.tables_per_partition, model.forwarding ? 2 : 0);
+
+      case (test_name)
+        "workload": run_workload();
+        "random": run_random();
+        "core_reset": run_core_reset();
+        "cfg_reset": run_cfg_reset();
+        "registers": run_registers();
+        "drops": run_drops();
+        "directed": run_directed();
+        "aging": run_aging();
+        "watchdog": begin
+          cycle_limit = 2000;
+          forever begin
+            @(posedge clk);
+          end
+        end
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      idle(8);
+      finish_run();
+    endtask
+
+  endclass
+
+  testbench bench;
+
+  // clocks: clk from +period_ns, cfg_clk at 10 ns with an odd phase against it
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.176;
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cfg_period = 10.0;
+    #3.373;
+    forever begin
+      #(cfg_period / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+
+  initial begin
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    upd_valid = 1'b0;
+    fl_valid = 1'b0;
+    req_thread = 1'b0;
+    req_pc = '0;
+    req_slot_valid = '0;
+    req_slot_offset = '0;
+    upd_id = '0;
+    upd_pc = '0;
+    upd_slot_offset = '0;
+    upd_slot_valid = '0;
+    upd_taken = '0;
+    fl_id = '0;
+    fl_slot = '0;
+    fl_taken = 1'b0;
+    errors = 0;
+    cycle = 0;
+    started = 1'b0;
+    release_pending = 1'b0;
+    contract_waived = 1'b0;
+    presented_cycle = -100;
+    presented_thread = 1'b0;
+    thread_flush_cycle[0] = -100;
+    thread_flush_cycle[1] = -100;
+    traffic_attached = 1'b0;
+    background_reads = 0;
+    revision_known = 1'b0;
+    aging_allowed = 1'b0;
+    last_aging_cycle = -1;
+    cfg_reset_seen = 1'b0;
+    cfg_reset_pulses = 0;
+    first_served_cycle = -1;
+    reset_assert_cycle = 0;
+    update_offered_in_walk = 1'b0;
+    aging_steps = 0;
+    prediction_checks = 0;
+    ready_checks = 0;
+    register_checks = 0;
+    contract_checks = 0;
+    directed_checks = 0;
+    for (int p = 0; p < 4; p++) begin
+      reset_phase_seen[p] = 0;
+    end
+
+    bench = new();
+    bench.main();
+  end
+
+  // the register port reset as the cfg_clk flops see it
+  always @(posedge cfg_clk) begin
+    cfg_reset_seen <= (cfg_rst_n !== 1'b1);
+  end
+
+  // register port requester, one step per cfg_clk cycle
+  initial begin
+    port_state = PortIdle;
+    job_posted = 1'b0;
+    job_busy = 1'b0;
+    forever begin
+      @(negedge cfg_clk);
+      if (bench != null) begin
+        bench.port_step();
+        -> drive_pins;
+      end
+    end
+  end
+
+endmodule
