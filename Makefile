@@ -56,18 +56,26 @@ ci-floorplan: $(BUILD)/bpu_part-base/7_place.odb
 # continuous integration: the README's test command
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CORES ?= 3
+CI_CONFIGS := $(foreach level,bpu_top bpu_part,$(addprefix $(level)-,$(REVISIONS)))
 
-.PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-early
+.PHONY: ci ci-function ci-layout ci-early $(addprefix ci-function-,$(CI_CONFIGS))
+ci:
+	$(MAKE) -j 4 ci-function
+	$(MAKE) ci-layout
 
-ci-function:
-	@for level in bpu_top bpu_part; do \
-	  for revision in $(REVISIONS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -D variant=$$revision --only $(CI_CHECKS) \
-	      --out $(CI_OUT)/$$level-$$revision || exit 1; \
-	  done; \
-	done
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS))
+
+# one sign-off run of the function checks per level and revision
+$(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
+	@mkdir -p $(CI_OUT)/logs
+	level=$$(echo $* | cut -d- -f1); revision=$$(echo $* | cut -d- -f2); \
+	$(SIGNOFF) run signoff/$$level.toml -D variant=$$revision --only $(CI_CHECKS) \
+	  -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/$* > $(CI_OUT)/logs/$*.log 2>&1; \
+	status=$$?; tail -25 $(CI_OUT)/logs/$*.log; exit $$status
+
+ci-layout: ci-flow ci-eqcheck ci-floorplan ci-early
 
 # constraints and taps of every level, on what CI placed or synthesized
 ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v
