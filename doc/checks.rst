@@ -1,0 +1,216 @@
+Erice-BPU checks beyond sign-off
+================================
+
+The sign-off command judges each level on its own. The top is timed with the
+partitions as Liberty views, so no path inside a partition is timed there,
+and its clock figures count only the top's own registers. It does not trace
+scan chains, and it measures neither the start from unknown state nor the
+floorplan targets of the whole die. We cover these with four checks of our
+own. Each reads what the flows left in ``build/`` and rebuilds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - scripts and benches
+     - judges
+   * - flat timing
+     - ``check-flat-REV``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold across both levels, at the slow and the fast corner,
+       in both modes
+   * - scan shift
+     - ``check-scan-REV``
+     - ``scripts/scan_netlist.tcl``, ``tests/scan_shift_tb.sv``
+     - every chain of each level shifts a pattern through
+   * - four-state start
+     - ``check-xprop-REV``
+     - ``tests/xprop_tb.sv``, ``tests/xprop_icg.sv``
+     - no unknown control output, hit or end slot after reset
+   * - targets
+     - ``check-targets-REV``
+     - ``scripts/check_targets.tcl``
+     - SLVT share, utilization, channels, outline, pin edges, clock
+       insertion and skew
+
+REV is ``base`` or ``final``. ``checks-REV`` runs all four and goes on past
+a failure. ``check-faults`` plants a fault for each check in scratch copies
+under ``build/work/checks/faults`` and passes only when every check fails on
+its fault with the item that the fault broke. The command lines are in
+``tools/checks.mk``.
+
+Sources and results
+-------------------
+
+By default a check takes the latest layout of each level: ``final.def``,
+``final.v`` and ``final.spef`` once the level is routed, else the placed
+database. Before the partition is routed, flat timing takes its netlist and
+placement parasitics from the views in ``build/bpu_part-REV/abstract``. With
+``CHECK_SOURCE=signoff`` every check reads the layout and parasitics of each
+level's last whole sign-off run instead (``layout/final.v``,
+``layout/final.def`` and ``parasitics/CORNER.spef`` under
+``build/signoff/bpu_part-REV`` and ``build/signoff/bpu_top-REV``). A missing
+file fails the check.
+
+Every check writes its items into ``results.txt`` files as lines of the form::
+
+    FAIL bpu_top-final.clock_insertion_ps  612.0 ps from clk to u_part3/..., flat at the slow corner (at most 595 ps)
+
+Without the first word, a failing line is the row that the miss takes in
+``signoff/pending``, under a key without a colon. Lines that start with
+``note`` carry figures that are not judged. A results file that is missing,
+empty or holds any other line fails the check.
+
+Flat timing
+-----------
+
+The top's netlist is linked with the partition's netlist, and each copy
+``u_part0`` to ``u_part3`` gets the partition's parasitics by
+``read_spef -path``. Each corner and mode is a session of its own, with the
+sign-off SDC (``constraints/bpu_top.sdc`` under ``SIGNOFF_MODE``) and the SS
+or FF libraries. ASAP7 has one set of RC rules, so both corners read the same
+parasitics. A negative worst setup or hold slack fails. The worst slack of
+the paths that end inside each partition is noted, because that is what the
+top's own sign-off cannot see.
+
+Clocks stay ideal until the top has a clock tree. A placed top drives all of
+its registers and the four partition clock pins from the bare port net, and
+propagating that would time a clock net of 2,300 loads. Once the top is
+routed, clocks are propagated through the top's tree and each partition's,
+and the session at the slow corner in ``func`` also measures the clock: the
+late arrival of the rising edge at every register and register file clock
+pin, from the ``clk`` port through the partitions.
+
+Scan shift
+----------
+
+``scripts/scan_netlist.tcl`` writes each level's netlist from its DEF, the
+bench's instance of it (clocks and scan ports to the bench, resets held off,
+other inputs low), and the chains traced from each ``scan_in`` port through
+buffers and inverters to the scan flops' SI pins and on from QN. At the top,
+a chain that enters a partition's ``scan_in`` pin takes that partition's
+chain and leaves at its ``scan_out`` pin, so chains 0 to 7 run through the
+partitions' netlists and chains 8 and 9 are the top's own ``clk`` and
+``cfg_clk`` chains. Every scan flop must lie on exactly one chain.
+
+The bench holds ``scan_en`` high, runs both clocks at 10 ns and shifts a
+different pseudo-random stream into every chain, 64 bits longer than the
+longest chain. A chain of L flops must give bit m out L edges later, inverted
+once for each stage. SDFH has only QN, so each flop inverts, and so does any
+inverter on the way. Every bit after the first L must be known and equal.
+The cells are the kit's Verilog models, simulated from unknown state without
+their timing (``-nospecify``), and the LVT and SLVT cells use copies of the
+RVT models under their own names, made in the build folder.
+
+Zero-delay simulation can in principle race where a clock tree's buffers
+delay one flop's edge by more steps than the data path to it. The routed
+base partition, with its tree, shifted correctly, so we have not needed cell
+delays.
+
+Four-state start
+----------------
+
+The bench starts ``bpu_top``'s RTL with every register and register file row
+unknown, asserts ``rst_n`` and ``cfg_rst_n`` from time 0, releases them after
+six cycles, and presents requests every cycle from the release on, updates
+once the walk has ended, and a flush every 37 cycles, within the interface
+rules. It checks that:
+
+* ``pred_valid``, ``upd_ready`` and ``fl_ready`` are known from the first
+  edge, and ``cfg_ack`` from the first ``cfg_clk`` edge;
+* no prediction comes before cycle F + 3, the request of cycle F gives one,
+  and every ``pred_*`` field is known whenever ``pred_valid`` is high;
+* ``upd_ready`` and ``fl_ready`` stay low until cycle F + 128 and are high in
+  it;
+* every partition's ``match_hit``, ``prov_hit``, ``alt_hit`` and ``s2_end``
+  are known in every cycle from F on, and the details of each hit are known
+  where it is set;
+* ``cfg_rdata`` is known under ``cfg_ack`` in a read of ``STATUS`` after the
+  walk, with ``walk_done`` set;
+* no clock gate sees an unknown enable at a rising edge from cycle F on.
+
+The partition ports are checked because the top's choice reads each match
+with ``if`` statements, which in four states take an unknown hit as a miss,
+and an unknown table would then never reach ``pred_dir``.
+
+The kit's clock gate is replaced by ``tests/xprop_icg.sv``. In four states the
+kit's model clocks every register behind an unknown enable, so a register
+whose gate enable leaves out the reset still takes its reset value, and
+review finding R7 would pass unseen. Our model holds the clock low under an
+unknown enable, which is what a gate that happens to power up closed does.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured on
+   * - ``slvt_pct``
+     - at most 28% of the cells, at each level
+     - every standard cell with a function: no tap, filler, decap, macro or
+       partition
+   * - ``die_slvt_pct``
+     - at most 28% of the cells on the die
+     - the top's cells and four times the partition's
+   * - ``utilization_pct``
+     - final 55% +- 2 points, base 51% +- 2 points
+     - the partition's cells, taps and macros over its core, fill left out
+   * - ``channel_um``
+     - every channel between partitions at most 12 um
+     - the gaps between the partitions' outlines at the top
+   * - ``aspect_ratio``
+     - 1.6:1 +- 0.02
+     - the die
+   * - ``pin_edges``
+     - ``req_*`` and ``pred_*`` west, ``upd_*`` and ``fl_*`` south,
+       ``cfg_*``, ``scan_*`` and ``cfg_rst_n`` east, ``clk`` and ``rst_n``
+       north within 10 um of the east corner
+     - every shape of every signal port at the top. A port that no rule
+       names fails too.
+   * - ``clock_insertion_ps``
+     - at most 595 ps
+     - the latest clock pin of the flat timing at the slow corner
+   * - ``clock_skew_ps``
+     - at most 100 ps
+     - latest minus earliest clock pin, the same session
+
+The base revision has the final revision's outline and about 8% less logic
+in the partition, so it is held four points lower. Two points either way
+leave room for the buffers that the clock tree and hold repair add. Until the
+top has a clock tree, both clock items fail with the plain statement that no
+tree exists. The partition's own floorplan, pins, keep-outs and chains at
+placement stay with ``scripts/check_floorplan.tcl``. The routing layers of
+both levels are judged by sign-off's routing check (``top_layer`` of each
+configuration), so no item here repeats them.
+
+How each check fails
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted fault
+     - caught as
+   * - flat timing
+     - the core clock cut from 1176 to 900 ps in a copy of the top's SDC
+     - ``flat_setup_slow_func_ps`` at -207 ps on the base revision
+   * - scan shift
+     - the scan enable of one flop in a copy of the partition's netlist tied
+       low
+     - ``scan_shift``: 53 bits differ on chain 1, 34 of them unknown
+   * - four-state start
+     - R7: the history registers' gate enable without the reset
+     - ``xprop``: every partition's ``match_hit`` unknown from F + 134
+   * - four-state start
+     - R4: table lookups not held off during the clearing walk
+     - ``xprop``: ``match_hit`` unknown from F + 2
+   * - targets
+     - every RVT cell swapped for its SLVT twin, one request pin moved east,
+       ``u_part1`` moved 5 um east, the die 20 um taller, the base
+       partition held to 55%, and a clock file of 612 ps and 130 ps
+     - every item of both levels, each by its key
