@@ -1,0 +1,241 @@
+# Command lines of the project's own checks beyond sign-off
+
+# The checks read what the flows or the last sign-off runs left and rebuild
+# nothing, so no layout is a prerequisite. A layout stage whose sources have
+# changed would otherwise run again under a check.
+
+LAYPNR ?= laypnr
+POPPY ?= poppy
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 900
+CHECKS_DIR = $(BUILD)/work/checks
+
+# flow: the latest layout of each level in its build folder; signoff: the
+# layout and parasitics of each level's last whole sign-off run
+CHECK_SOURCE ?= flow
+
+# Layout, netlist and parasitics of $(1) (bpu_part or bpu_top), revision $(2),
+# corner $(3). Before routing, the partition's netlist and placement
+# parasitics are those of its views, and clocks stay ideal until the top has
+# a tree.
+ifeq ($(CHECK_SOURCE),signoff)
+check_def = $(BUILD)/signoff/$(1)-$(2)/layout/final.def
+check_netlist = $(BUILD)/signoff/$(1)-$(2)/layout/final.v
+check_spef = $(BUILD)/signoff/$(1)-$(2)/parasitics/$(3).spef
+check_clocks = propagated
+else ifeq ($(CHECK_SOURCE),flow)
+routed = $(wildcard $(BUILD)/$(1)-$(2)/final.v)
+check_def = $(BUILD)/$(1)-$(2)/$(if $(call routed,$(1),$(2)),final.def,7_place.def)
+check_netlist = $(BUILD)/$(1)-$(2)/$(if $(call routed,$(1),$(2)),final.v,$(if $(filter bpu_top,$(1)),7_place.v,abstract/bpu_part.v))
+check_spef = $(BUILD)/$(1)-$(2)/$(if $(call routed,$(1),$(2)),final.spef,$(if $(filter bpu_top,$(1)),7_place.spef,abstract/bpu_part_$(CHECK_VIEW_$(3)).spef))
+check_clocks = $(if $(call routed,bpu_top,$(1)),propagated,ideal)
+else
+$(error CHECK_SOURCE is $(CHECK_SOURCE), not flow or signoff)
+endif
+CHECK_VIEW_slow = WC
+CHECK_VIEW_fast = BC
+check_part_lef = $(BUILD)/bpu_part-$(1)/abstract/bpu_part.lef
+
+# Every results file $(1) must exist and hold only PASS, FAIL, note and
+# figure lines. A FAIL line without its first word is the row that the miss
+# takes in signoff/pending.
+define check_verdict
+status=0; \
+for file in $(1); do \
+  if [ ! -s $$file ]; then echo "FAIL $$file: no results"; status=1; continue; fi; \
+  while read -r verdict rest; do \
+    case "$$verdict" in \
+      PASS|note) echo "$$verdict $$rest" ;; \
+      FAIL) echo "FAIL $$rest"; status=1 ;; \
+      figure) ;; \
+      *) echo "FAIL $$file: unparsed line: $$verdict $$rest"; status=1 ;; \
+    esac; \
+  done < $$file; \
+done; \
+exit $$status
+endef
+
+# A laypnr session of script $(2) with the environment $(3), log $(1)
+check_pnr = $(3) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(2) \
+  > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+# A file that the check reads must be there, or the check fails.
+need = $(foreach file,$(1),test -s $(file) || { echo "missing $(file)"; exit 1; };)
+
+# The kit's cell models are RVT only. The LVT and SLVT cells behave alike, so
+# copies under their names serve, made outside the repository.
+CHECK_MODELS = $(CHECKS_DIR)/models
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+
+$(CHECK_MODELS)/models.f:
+	mkdir -p $(@D)
+	for model in $(KIT_MODELS); do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model | sed "s/RVT/$${vt}VT/"); \
+	  done; \
+	done
+	printf '%s\n' $(abspath $(KIT_MODELS)) $(abspath $(@D))/asap7sc7p5t_*.v $(abspath $(MACRO_MODELS)) > $@
+	test $$(wc -l < $@) -eq 17
+
+# Flat timing at one corner in one mode: $(1) revision, $(2) corner, $(3)
+# mode, $(4) folder, $(5) SDC
+flat_run = $(call need,$(call check_netlist,bpu_top,$(1)) $(call check_spef,bpu_top,$(1),$(2)) \
+    $(call check_netlist,bpu_part,$(1)) $(call check_spef,bpu_part,$(1),$(2))) \
+  $(call check_pnr,$(4)/$(2)_$(3).log,scripts/flat_timing.tcl,CHECK_NAME=bpu_top-$(1) CORNER=$(2) \
+    SIGNOFF_MODE=$(3) CLOCKS=$(call check_clocks,$(1)) SDC_FILE=$(5) \
+    TOP_NETLIST=$(call check_netlist,bpu_top,$(1)) TOP_SPEF=$(call check_spef,bpu_top,$(1),$(2)) \
+    PART_NETLIST=$(call check_netlist,bpu_part,$(1)) PART_SPEF=$(call check_spef,bpu_part,$(1),$(2)) \
+    REPORT_STEM=$(abspath $(4))/$(2)_$(3))
+
+define flat_session
+$(CHECKS_DIR)/$(1)/flat/$(2)_$(3).results.txt: FORCE
+	mkdir -p $$(@D)
+	$$(call flat_run,$(1),$(2),$(3),$$(@D),$(abspath $(TOP_SDC)))
+	test -s $$@
+endef
+
+# Scan shift: the netlist and chains of level $(2), revision $(1), and the
+# bench on them
+define scan_netlist
+$(CHECKS_DIR)/$(1)/scan/$(2)/chains.txt: $(if $(filter bpu_top,$(2)),$(CHECKS_DIR)/$(1)/scan/bpu_part/chains.txt) FORCE
+	mkdir -p $$(@D)
+	$$(call need,$$(call check_def,$(2),$(1)) $(if $(filter bpu_top,$(2)),$$(call check_part_lef,$(1))))
+	$$(call check_pnr,$$(@D)/netlist.log,scripts/scan_netlist.tcl,OUTPUT_DIR=$$(abspath $$(@D)) \
+	  DEF_FILE=$$(call check_def,$(2),$(1)) \
+	  $(if $(filter bpu_top,$(2)),PART_LEF=$$(call check_part_lef,$(1)) PART_CHAINS=$$(abspath $$<)))
+	test -s $$@
+endef
+
+# $(1) folder with netlist, instance and chains, $(2) the netlists, $(3) name in the results
+define scan_sim
+printf '%s\n' $(abspath $(2) tests/scan_shift_tb.sv) | cat $(CHECK_MODELS)/models.f - > $(1)/files.f; \
+timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1)/files.f -I $(1) --top scan_shift_tb -nospecify --seed 1 \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache +chains=$(1)/chains.txt \
+  > $(1)/sim.log 2>&1 </dev/null; code=$$?; \
+if [ $$code = 0 ] && grep -q '^SCAN PASS' $(1)/sim.log && ! grep -q 'SCAN FAIL' $(1)/sim.log; then \
+  echo "PASS $(3).scan_shift  $$(grep -c '^chain ' $(1)/chains.txt) chains of $$(awk '{printf "%s%s", sep, $$3; sep=", "}' $(1)/chains.txt) flops, every bit out as it went in"; \
+else \
+  echo "FAIL $(3).scan_shift  $$(grep -m1 -E 'SCAN FAIL|error|ERROR|fatal' $(1)/sim.log || echo "simulator exit $$code, no verdict") ($(1)/sim.log)"; \
+fi > $(1)/results.txt
+endef
+
+# Four-state start: $(1) RTL files, $(2) folder, $(3) name in the results
+define xprop_sim
+mkdir -p $(2); \
+printf '%s\n' $(abspath $(1) $(MACRO_MODELS) tests/xprop_icg.sv tests/xprop_tb.sv) > $(2)/files.f; \
+timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top xprop_tb --timescale 1ns/1ps --seed 1 \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(2)/cache \
+  > $(2)/sim.log 2>&1 </dev/null; code=$$?; \
+if [ $$code = 0 ] && grep -q '^XPROP PASS' $(2)/sim.log && ! grep -q 'XPROP FAIL' $(2)/sim.log; then \
+  echo "PASS $(3).xprop  $$(grep -m1 '^cycle F' $(2)/sim.log), no unknown control output, hit or end slot"; \
+else \
+  echo "FAIL $(3).xprop  $$(grep -m1 -E '^cycle [0-9]+: |error|ERROR|fatal' $(2)/sim.log || echo "simulator exit $$code, no verdict") ($(2)/sim.log)"; \
+fi > $(2)/results.txt
+endef
+
+# Targets of level $(2), revision $(1), into $(3), with the clock figures $(4)
+check_targets = $(call check_pnr,$(3:.results.txt=.log),scripts/check_targets.tcl,LEVEL=$(2) \
+  CHECK_NAME=$(2)-$(1) REVISION=$(1) DEF_FILE=$(call check_def,$(2),$(1)) \
+  PART_LEF=$(call check_part_lef,$(1)) PART_FIGURES=$(CHECKS_DIR)/$(1)/targets/bpu_part.results.txt \
+  CLOCK_FIGURES=$(4) RESULTS_FILE=$(abspath $(3)))
+
+define check_rules
+CHECK_$(1) = $(CHECKS_DIR)/$(1)
+FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)/$(1)/flat/$$(corner)_$$(mode).results.txt))
+
+$(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_session,$(1),$(corner),$(mode)))))
+$(foreach level,bpu_part bpu_top,$(eval $(call scan_netlist,$(1),$(level))))
+
+.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) checks-$(1)
+check-flat-$(1): $$(FLAT_$(1))
+	@$$(call check_verdict,$$^)
+
+check-scan-$(1): $$(CHECK_$(1))/scan/bpu_part/chains.txt $$(CHECK_$(1))/scan/bpu_top/chains.txt $(CHECK_MODELS)/models.f
+	$$(call scan_sim,$$(CHECK_$(1))/scan/bpu_part,$$(CHECK_$(1))/scan/bpu_part/netlist.v,bpu_part-$(1))
+	$$(call scan_sim,$$(CHECK_$(1))/scan/bpu_top,$$(CHECK_$(1))/scan/bpu_part/netlist.v $$(CHECK_$(1))/scan/bpu_top/netlist.v,bpu_top-$(1))
+	@$$(call check_verdict,$$(CHECK_$(1))/scan/bpu_part/results.txt $$(CHECK_$(1))/scan/bpu_top/results.txt)
+
+check-xprop-$(1):
+	$$(call xprop_sim,$$(call top_rtl,$(1)),$$(CHECK_$(1))/xprop,bpu_top-$(1))
+	@$$(call check_verdict,$$(CHECK_$(1))/xprop/results.txt)
+
+check-targets-$(1): $(CHECKS_DIR)/$(1)/flat/slow_func.results.txt
+	mkdir -p $$(CHECK_$(1))/targets
+	$$(call need,$$(call check_def,bpu_part,$(1)) $$(call check_def,bpu_top,$(1)) $$(call check_part_lef,$(1)))
+	$$(call check_targets,$(1),bpu_part,$$(CHECK_$(1))/targets/bpu_part.results.txt,)
+	$$(call check_targets,$(1),bpu_top,$$(CHECK_$(1))/targets/bpu_top.results.txt,$$(abspath $$(CHECK_$(1)))/flat/slow_func.clock.txt)
+	@$$(call check_verdict,$$(CHECK_$(1))/targets/bpu_part.results.txt $$(CHECK_$(1))/targets/bpu_top.results.txt)
+
+# every check, each one run to its end whatever the others gave
+checks-$(1):
+	status=0; \
+	for check in flat scan xprop targets; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
+	exit $$$$status
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call check_rules,$(revision))))
+
+# Each check seen to fail on a bad input, planted in a scratch copy of the
+# base revision's files. A fault passes here only when its check names the
+# item that it broke.
+FAULTS = $(CHECKS_DIR)/faults
+expect_fail = grep -q "^FAIL $(2)" $(1) || { echo "NOT CAUGHT: $(2) ($(1))"; exit 1; }; echo "fails as it must: $(2)"
+
+.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets
+check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets
+
+# The core clock cut from 1176 to 900 ps
+check-faults-flat:
+	rm -rf $(FAULTS)/flat && mkdir -p $(FAULTS)/flat
+	sed 's/^set core_period 1176$$/set core_period 900/' $(TOP_SDC) > $(FAULTS)/flat/bpu_top.sdc
+	! cmp -s $(TOP_SDC) $(FAULTS)/flat/bpu_top.sdc
+	$(call flat_run,base,slow,func,$(FAULTS)/flat,$(abspath $(FAULTS)/flat/bpu_top.sdc))
+	@$(call expect_fail,$(FAULTS)/flat/slow_func.results.txt,bpu_top-base.flat_setup_slow_func_ps)
+
+# One scan flop of the partition with its scan enable tied low
+check-faults-scan: $(CHECKS_DIR)/base/scan/bpu_part/chains.txt $(CHECK_MODELS)/models.f
+	rm -rf $(FAULTS)/scan && mkdir -p $(FAULTS)/scan
+	cp $(CHECKS_DIR)/base/scan/bpu_part/chains.txt $(CHECKS_DIR)/base/scan/bpu_part/dut.svh $(FAULTS)/scan/
+	perl -0pe 's/(SDFHx\d_ASAP7_75t_\w+\s+\S+\s+\([^;]*?\.SE\()[^()]*\)/$${1}1\x27b0)/' \
+	  $(CHECKS_DIR)/base/scan/bpu_part/netlist.v > $(FAULTS)/scan/netlist.v
+	! cmp -s $(CHECKS_DIR)/base/scan/bpu_part/netlist.v $(FAULTS)/scan/netlist.v
+	$(call scan_sim,$(FAULTS)/scan,$(FAULTS)/scan/netlist.v,bpu_part-base)
+	@$(call expect_fail,$(FAULTS)/scan/results.txt,bpu_part-base.scan_shift)
+
+# R7: the history registers' clock gate enable without the reset. R4: table
+# lookups not held off during the clearing walk.
+check-faults-xprop:
+	rm -rf $(FAULTS)/xprop && mkdir -p $(FAULTS)/xprop/r7 $(FAULTS)/xprop/r4
+	cp -r rtl $(FAULTS)/xprop/r7/ && cp -r rtl $(FAULTS)/xprop/r4/
+	sed -i 's/(shifting || own_restore || !rst_n)/(shifting || own_restore)/' $(FAULTS)/xprop/r7/rtl/top_history.sv
+	sed -i 's/s2_lookup <= s1_valid & ~walking;/s2_lookup <= s1_valid;/' $(FAULTS)/xprop/r4/rtl/bpu_part.sv
+	! diff -rq rtl $(FAULTS)/xprop/r7/rtl > /dev/null
+	! diff -rq rtl $(FAULTS)/xprop/r4/rtl > /dev/null
+	$(call xprop_sim,$(addprefix $(FAULTS)/xprop/r7/,$(call top_rtl,base)),$(FAULTS)/xprop/r7,bpu_top-base)
+	$(call xprop_sim,$(addprefix $(FAULTS)/xprop/r4/,$(call top_rtl,base)),$(FAULTS)/xprop/r4,bpu_top-base)
+	@$(call expect_fail,$(FAULTS)/xprop/r7/results.txt,bpu_top-base.xprop); \
+	 $(call expect_fail,$(FAULTS)/xprop/r4/results.txt,bpu_top-base.xprop)
+
+# A layout with every RVT cell swapped for its SLVT twin, one request pin
+# moved to the east edge, one partition moved 5 um east and the die 20 um
+# taller, the base partition held to the final revision's utilization, and a
+# clock over both limits
+check-faults-targets:
+	rm -rf $(FAULTS)/targets && mkdir -p $(FAULTS)/targets
+	$(call need,$(call check_def,bpu_part,base) $(call check_def,bpu_top,base) $(call check_part_lef,base))
+	perl -pe 's/(_ASAP7_75t_)R\b/$${1}SL/g' $(call check_def,bpu_part,base) > $(FAULTS)/targets/bpu_part.def
+	perl -0p -e 's/(_ASAP7_75t_)R\b/$${1}SL/g;' \
+	  -e 's/(- req_valid \+ NET req_valid[^;]*?\+ PLACED \( )\d+/$${1}330222/;' \
+	  -e 's/(- u_part1 bpu_part \+ FIXED \( )(\d+)/$$1.($$2 + 5000)/e;' \
+	  -e 's/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 20000)/me;' \
+	  $(call check_def,bpu_top,base) > $(FAULTS)/targets/bpu_top.def
+	printf '%s\n' "tree built" "insertion_ps 612.0 u_part3/planted/CLK" "skew_ps 130.0" > $(FAULTS)/targets/clock.txt
+	$(call check_pnr,$(FAULTS)/targets/bpu_part.log,scripts/check_targets.tcl,LEVEL=bpu_part \
+	  CHECK_NAME=bpu_part-base REVISION=final DEF_FILE=$(FAULTS)/targets/bpu_part.def \
+	  RESULTS_FILE=$(abspath $(FAULTS))/targets/bpu_part.results.txt)
+	$(call check_pnr,$(FAULTS)/targets/bpu_top.log,scripts/check_targets.tcl,LEVEL=bpu_top \
+	  CHECK_NAME=bpu_top-base REVISION=base DEF_FILE=$(FAULTS)/targets/bpu_top.def \
+	  PART_LEF=$(call check_part_lef,base) PART_FIGURES=$(FAULTS)/targets/bpu_part.results.txt \
+	  CLOCK_FIGURES=$(FAULTS)/targets/clock.txt RESULTS_FILE=$(abspath $(FAULTS))/targets/bpu_top.results.txt)
+	@$(foreach item,slvt_pct utilization_pct,$(call expect_fail,$(FAULTS)/targets/bpu_part.results.txt,bpu_part-base.$(item));) \
+	 $(foreach item,slvt_pct die_slvt_pct channel_um aspect_ratio pin_edges clock_insertion_ps clock_skew_ps,$(call expect_fail,$(FAULTS)/targets/bpu_top.results.txt,bpu_top-base.$(item));)
