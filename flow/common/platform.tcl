@@ -1,4 +1,5 @@
-# ASAP7 views: three threshold voltages at the slow corner, and the register files
+# ASAP7 views: three threshold voltages and the register files, at the slow
+# corner or at each corner that CORNERS names (slow, typical, fast)
 
 set platform_dir $::env(PLATFORM_DIR)
 set vt_flavors {R L SL}
@@ -12,14 +13,30 @@ foreach macro $register_files {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# The first library sets the units, so the register files come last.
-foreach vt $vt_flavors {
-  foreach pattern {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz
-                   OA_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib
-                   SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $vt]
-  }
+set corners slow
+if { [info exists ::env(CORNERS)] } {
+  set corners $::env(CORNERS)
 }
-foreach macro $register_files {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+set corner_option {}
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+}
+
+# The first library sets the units, so the register files come last. They
+# have a typical view only, which serves every corner.
+foreach corner $corners {
+  if { [llength $corners] > 1 } {
+    set corner_option [list -corner $corner]
+  }
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt $vt_flavors {
+    foreach pattern {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                     OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
+                     SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $vt $process]
+    }
+  }
+  foreach macro $register_files {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+  }
 }

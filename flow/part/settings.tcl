@@ -40,7 +40,12 @@ set tap_distance 25
 set supply_pin_layer M6
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# M6 carries the read data across the macro row, and a strap shuts the
+# register file pins beneath it off from M6. With straps every 5.4 um the
+# router left about 25 violations at the pins under them, so they stand
+# twice as far apart, as at the top.
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9}
 
 # The macros' grids stop inside the keep-outs, so that the rails of the row
@@ -64,14 +69,21 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 
 # Each register file gets a leaf buffer of its own on the register tree, at
 # the branch that clocks it about this far (ps, fast corner) ahead of the
-# registers' mean arrival.
+# registers' mean arrival. Their inputs have some 300 ps of setup slack, so
+# the lead costs nothing there, saves hold buffers against their 50 ps hold
+# time, and starts the read earlier on the loop. For each, this many of the
+# likeliest branches are tried and timed.
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_lead 25
 set macro_clock_tries 4
 
-# timing repair, in ps; the hold margin is kept for flat timing at the top
-set hold_margin 5
+# Timing repair, in ps. The top's flat timing wants 4 to 6 ps of hold slack
+# left in the partition, and extraction after routing took about 2 ps off
+# the global routes' hold slack.
+set hold_margin 7
 
 # fill: filler cells alone, because decap cells added after routing can
-# break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# break spacing to the wires, in every Vt so that each gap matches its
+# neighbours' implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
