@@ -16,17 +16,45 @@ orfs_synth = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f tools/orfs
   SYNTH_GATESYN_TCL=$(CURDIR)/tools/synth.tcl SYNTH_GATESYN_STAGES=$(abspath $(3))/stages \
   $(if $(PART_LIB),PART_LIB=$(abspath $(PART_LIB))) gatesyn-synth
 
-# One stage of the partition's layout: $(1) folder, $(2) stage, $(3) script.
-# A stage that ends on an error or a failed check, or leaves no database,
-# fails.
+# One stage of the partition's layout: $(1) folder, $(2) stage, $(3) script,
+# $(4) more of the stage's environment, $(5) laypnr's own options. A stage
+# that ends on an error or a failed check, or leaves no database, fails.
+# Stages run on cores of their own, with a fixed thread count, so that runs
+# repeat.
+PART_CPUS ?= 0-7
 run_stage = mkdir -p $(1)/logs $(1)/reports && \
   DESIGN_NAME=bpu_part RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
   SDC_FILE=$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(2) FLOW_LEVEL=part \
-  STAGE_SCRIPT=$(3) $(LAYPNR) --no-guess -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(2) FLOW_LEVEL=part $(4) \
+  STAGE_SCRIPT=$(3) taskset -c $(PART_CPUS) $(LAYPNR) --no-guess $(5) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
   tools/stage_checks.tcl > $(1)/logs/$(2).log 2>&1 \
   || { tail -40 $(1)/logs/$(2).log; exit 1; }; \
   test -s $(1)/$(2).odb || { echo "$(2): no database written"; exit 1; }
+
+# From the clock tree on, stages time and repair at the slow and the fast
+# corner. laypnr's tree builder spends skew on timing unless -max_skew bounds
+# it (ps), and its hold repair pads ends that already meet the margin against
+# crosstalk, which sign-off does not time, unless -hold_missed_only. Five
+# messages pass --no-guess there: the register files' one typical view is
+# read for both corners (STA-1140), the fast libraries' XOR and XNOR cells
+# carry an arc without condition beside the conditional arcs that both
+# corners share (STA-1122), the run's own end checks name no corner
+# (STA-1556), the router holds no metal density rule of the technology LEF
+# (DRT-9890), which is left to fill and the kit's deck, and that LEF has no
+# antenna rule, so the antenna check finds nothing (ANT-9700).
+BACKEND_ENV = CORNERS='slow fast' CTS_ARGS='-max_skew 20' HOLD_REPAIR_ARGS='-hold_missed_only'
+BACKEND_OPTIONS = --allow STA-1140,STA-1122,STA-1556,DRT-9890,ANT-9700
+BACKEND_SOURCES = flow/part/reports.tcl flow/common/load.tcl tools/stage_checks.tcl $(PART_SETTINGS) $(PART_SDC)
+
+# GDS: the cells' layouts merged into the routed DEF by the flow scripts' own
+# merge script. The register files have no layout, and KLayout finds the LEFs
+# from the DEF's real folder.
+PART_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PART_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
 # libraries of the slow corner, as synthesis reads them
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -62,6 +90,44 @@ $$(PART_$(1))/7_place.odb: $$(PART_$(1))/6_scan_stitch.odb $$(call hashed,flow/p
 part-synth-$(1): $$(PART_$(1))/synth/results/1_2_yosys.v
 part-floorplan-$(1): $$(PART_$(1))/4_pdn.odb
 part-place-$(1): $$(PART_$(1))/7_place.odb
+
+$$(PART_$(1))/8_cts.odb: $$(PART_$(1))/7_place.odb $$(call hashed,flow/part/cts.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),8_cts,flow/part/cts.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
+
+# laypnr ends a global route with overflow without an error, where it sees
+# tracks left for detailed routing, so the stage reads the total off the
+# final congestion report.
+$$(PART_$(1))/9_global_route.odb: $$(PART_$(1))/8_cts.odb $$(call hashed,flow/part/global_route.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),9_global_route,flow/part/global_route.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
+	awk '/^Total / { overflow = $$$$NF } END { if (overflow != "0") { print "global route overflow: " overflow; exit 1 } }' \
+	  $$(PART_$(1))/logs/9_global_route.log
+
+$$(PART_$(1))/10_route.odb: $$(PART_$(1))/9_global_route.odb $$(call hashed,flow/part/route.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),10_route,flow/part/route.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
+
+$$(PART_$(1))/final.odb: $$(PART_$(1))/10_route.odb $$(call hashed,flow/part/final.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),final,flow/part/final.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
+	test -s $$(PART_$(1))/final.v
+
+$$(PART_$(1))/final.def $$(PART_$(1))/final.v: $$(PART_$(1))/final.odb
+
+$$(PART_$(1))/final.gds: $$(PART_$(1))/final.odb
+	mkdir -p $$(PART_$(1))/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(PART_$(1))/objects/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $$(PART_$(1))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=bpu_part \
+	  -rd in_def=$$$$(realpath $$(PART_$(1)))/final.def -rd in_files="$(PART_GDS)" -rd seal_file= \
+	  -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $$(PART_$(1)))/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$(PART_$(1))/logs/gds.log 2>&1 \
+	  || { tail -20 $$(PART_$(1))/logs/gds.log; exit 1; }
+	test -s $$@
+
+.PHONY: part-cts-$(1) part-global-route-$(1) part-route-$(1) part-final-$(1) part-gds-$(1)
+part-cts-$(1): $$(PART_$(1))/8_cts.odb
+part-global-route-$(1): $$(PART_$(1))/9_global_route.odb
+part-route-$(1): $$(PART_$(1))/10_route.odb
+part-final-$(1): $$(PART_$(1))/final.odb
+part-gds-$(1): $$(PART_$(1))/final.gds
 
 # The equivalence check runs in the real folder with its inputs one folder
 # below, and compares with scan held off and the scan outputs removed.

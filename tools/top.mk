@@ -4,7 +4,10 @@
 # One run at a time, on eight cores of its own
 TOP_THREADS ?= 8
 TOP_CPUS ?= 7-14
-TOP_VIEW_CORNERS ?= WC BC
+TOP_VIEW_CORNERS ?= WC TC BC
+VIEW_CORNER_WC = slow
+VIEW_CORNER_TC = typical
+VIEW_CORNER_BC = fast
 
 # One run of the top's layout: $(1) folder, $(2) revision, $(3) stage name,
 # $(4) script, $(5) file that the run must leave behind, $(6) laypnr's own
@@ -35,17 +38,17 @@ define top_layout_rules
 TOP_DIR_$(1) = $(BUILD)/bpu_top-$(1)
 ABSTRACT_DIR_$(1) = $(BUILD)/bpu_part-$(1)/abstract
 
-# partition views from its placed database, one corner per session
-$$(ABSTRACT_DIR_$(1))/bpu_part_%.lib: $(BUILD)/bpu_part-$(1)/7_place.odb \
-    $$(call hashed,flow/top/abstract.tcl flow/part/settings.tcl $(PART_SDC))
+# partition views from its routed database, one corner per session
+$$(ABSTRACT_DIR_$(1))/bpu_part_%.lib: $(BUILD)/bpu_part-$(1)/final.odb \
+    $$(call hashed,flow/part/abstract.tcl flow/part/settings.tcl flow/common/platform.tcl $(PART_SDC))
 	mkdir -p $$(@D)
-	CORNER=$$* ABSTRACT_SOURCE=$$(abspath $$<) ABSTRACT_DIR=$$(abspath $$(@D)) \
+	CORNER=$$* CORNERS=$$(VIEW_CORNER_$$*) ABSTRACT_SOURCE=$$(abspath $$<) ABSTRACT_DIR=$$(abspath $$(@D)) \
 	  SDC_FILE=$$(abspath $(PART_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  taskset -c $(TOP_CPUS) $(LAYPNR) -exit -no_init -no_splash -threads $(TOP_THREADS) \
-	  flow/top/abstract.tcl > $$(@D)/view_$$*.log 2>&1 || { tail -30 $$(@D)/view_$$*.log; exit 1; }
-	test -s $$@ && test -s $$(@D)/bpu_part.lef
+	  flow/part/abstract.tcl > $$(@D)/view_$$*.log 2>&1 || { tail -30 $$(@D)/view_$$*.log; exit 1; }
+	test -s $$@ && test -s $$(@D)/bpu_part_$$*.spef
 
-$$(ABSTRACT_DIR_$(1))/bpu_part.lef: $$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib
+$$(ABSTRACT_DIR_$(1))/bpu_part.lef $$(ABSTRACT_DIR_$(1))/bpu_part.v: $$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib
 
 # Synthesis of the top against the placed partition's slow view. The netlist
 # stamp changes only when the netlist does.
