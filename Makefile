@@ -78,11 +78,14 @@ $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
 ci-layout: ci-flow ci-eqcheck ci-floorplan ci-early
 
 # constraints and taps of every level, on what CI placed or synthesized
-ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v
+ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v \
+    top-abstract-base $(BUILD)/bpu_top-base/synth/netlist.sha
 	$(SIGNOFF) run signoff/bpu_part.toml -D variant=base --early $(BUILD)/bpu_part-base/7_place.def \
 	  --out $(CI_OUT)/early-bpu_part-base
 	$(SIGNOFF) run signoff/bpu_part.toml -D variant=final --early $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v \
 	  --out $(CI_OUT)/early-bpu_part-final
+	$(SIGNOFF) run signoff/bpu_top.toml -D variant=base --early $(BUILD)/bpu_top-base/synth/results/1_2_yosys.v \
+	  --out $(CI_OUT)/early-bpu_top-base
 
 .PHONY: designs
 designs:
