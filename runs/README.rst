@@ -45,3 +45,12 @@ estimates.
      - 0
      - n/a
      - 68,214 die; strip 14.3% / 14.4%
+   * - 004
+     - bpu_part, base and final
+     - GDS
+     - +13.95 / +10.69
+     - 0 / 0
+     - +4.81 / +4.79
+     - 0
+     - 0 router violations
+     - 9,760 die; 52.3% / 56.1%
