@@ -62,7 +62,9 @@
       "+test=registers",
       "+test=drops",
       "+test=directed",
-      "+test=aging"
+      "+test=aging",
+      "+test=tables",
+      "+test=aging_flush"
     ],
     "instance": "dut.u_part0"
   },

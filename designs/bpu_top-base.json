@@ -74,7 +74,9 @@
       "+test=registers",
       "+test=drops",
       "+test=directed",
-      "+test=aging"
+      "+test=aging",
+      "+test=tables",
+      "+test=aging_flush"
     ]
   },
   "flow": {

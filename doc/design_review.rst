@@ -27,8 +27,9 @@ written, and were checked the same way.
        and useful bit and its second-best hit and direction, registered and
        off the loop. The metadata row gains the alternate direction (64
        bits).
-     - Testbench run ``test=directed``, providers from every partition and
-       both ways checked through predictions against the reference model.
+     - Testbench runs ``test=directed`` and ``test=tables``: all 320
+       provider cases (20 tables, 2 ways, 4 slots, 2 directions) checked
+       through predictions against the reference model.
    * - R2
      - Block X reads {tag 0x3A1, counter 5}. Block W then allocates
        {0x1F0, 4} in the same slot. X's masked counter write leaves
@@ -72,9 +73,10 @@ written, and were checked the same way.
      - serious (final)
      - Forward the whole 16-bit entry under the pending write's slot mask,
        ahead of the tag compare. No new pins.
-     - Testbench run ``test=directed`` on the final revision, allocation and
-       provider writes met by reads of the same set in the same and the next
-       cycles.
+     - Testbench runs ``test=directed`` and ``test=tables`` on the final
+       revision, allocation and provider writes met by reads of the same set
+       in the same and the next cycles; the base revision shows the stale
+       data.
    * - R7
      - The clock gates are closed during reset, so 2 x 768 history bits and
        the folds leave reset unknown.
@@ -127,7 +129,8 @@ written, and were checked the same way.
        entries and sees every tag as 0.
      - serious (final)
      - An aging write covers only the useful bits when it is forwarded.
-     - Testbench run ``test=aging`` on the final revision.
+     - Testbench runs ``test=aging`` and ``test=tables`` on the final
+       revision (aging steps met by a request in S1 or S2).
    * - R14
      - A table entry cleared by the walk holds tag 0. A request whose tag
        works out to 0 hits it.

@@ -222,7 +222,7 @@ Pins
      - ``cfg_*``, ``scan_*``, ``cfg_rst_n``
      - M4
      - within the strip
-   * - north, 4 um from the east corner
+   * - north, 6 um from the east corner
      - ``clk``, ``rst_n``
      - M7
      - two pins 0.5 um apart
@@ -245,6 +245,86 @@ tree's buffers stand in the strip, and the tree reaches the north row's pins
 on M7 wires as long as those of the loop. Matched branches from the middle
 gap then hold the skew between partitions on the loop to the
 specification's 40 ps. The clock tree is a later stage than this floorplan.
+
+Clock tree
+----------
+
+The top's tree serves three kinds of clock pin: about 2,300 registers and
+clock gates of the top, the top's five register files, and the clock pins of
+the four partitions. Each partition brings its own tree behind its pin, with
+its register files clocked about 70 ps ahead of its registers at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inside a partition, behind its pin (ps)
+     - slow
+     - fast
+   * - register files, earliest
+     - 125
+     - 87
+   * - registers, mean
+     - 193
+     - 122
+   * - registers, latest
+     - 203
+     - 128
+
+Flat skew is measured over all of these, from the ``clk`` port to every
+register and register file in the die, so the partition alone spends about
+78 ps of the 100 ps allowed. The top therefore places its own sinks inside
+that spread rather than beside it. We aim the top's registers at the middle
+of it, 164 ps after the partition pins at the slow corner, and read the two
+edges from the partition flow's clock report (``final.clock.rpt``), so the aim
+follows the partition.
+
+The tree is built in three parts by ``flow/top/cts.tcl``:
+
+#. The tree builder clocks the top's registers alone, from the port at the
+   northeast corner, with SLVT buffers and a skew bound of 20 ps. The
+   register files and the partitions are taken off the clock net first.
+#. Each top register file gets a leaf buffer of its own, hung on the branch
+   of the register tree that clocks it closest to 30 ps ahead of the
+   registers' mean arrival, as inside the partition.
+#. The partitions get a trunk of their own. It leaves the register tree
+   after its first buffer, and one trunk buffer at the top of the strip under
+   the middle of the die drives four leaf buffers, one per partition. The
+   north row's leaves stand in the strip as well and drive their pins 71 um
+   up the vertical channel. Each leaf is sized (BUFx2 to BUFx16f, SLVT) so
+   that its pin sees the same edge as the latest one, and a leaf that stays
+   more than 5 ps early at its smallest size gets a delay buffer in front.
+
+Last, whichever side is early gets a chain of BUFx4 delay buffers at its
+root, one at a time, until the top's registers are within half a buffer of
+the aim. After global routing the leaves are sized once more on the routes'
+parasitics, because the router takes the north wires up the channel on other
+layers than the estimate assumes. This took the skew between the partitions
+from 15 ps to 3 ps.
+
+For the base revision at global route (arrivals midway between early and
+late, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - fast
+   * - partition clock pins
+     - 184 to 187
+     - 128 to 129
+   * - top registers
+     - 346 to 364
+     - 225 to 243
+   * - top register files
+     - 326 to 339
+     - 218 to 230
+
+The top's sinks fall between the partitions' register files (309 ps) and
+their latest registers (390 ps) at the slow corner. The tree's depth of 9 to
+11 levels comes mostly from the climb from the port at the north edge to the
+strip, about 135 um, and from the clock gates.
 
 Power grid
 ----------

@@ -213,7 +213,8 @@ Update
 
 ``upd_ready`` is a register output. It is low in reset and during the
 clearing walk, for one cycle at each aging step, and in the cycle after a
-flush and an update are accepted together. An update may name a block only
+flush and an update are accepted together. An aging step that falls due in
+that cycle is taken in the next one. An update may name a block only
 from the cycle after its prediction was delivered. Its table and base writes
 land at the edge that ends cycle a+6 for acceptance in cycle a, or a+7 when a
 flush was accepted in cycle a too. Training follows the Erice-BPU

@@ -417,7 +417,10 @@ With ``age_enable`` set and a nonzero ``age_period``, every ``age_period``
 cycles one aging step clears the useful bits of one row (the row pointer
 counts up and wraps) in every table way of every partition, by a masked
 write. The step takes one update slot: ``upd_ready`` is low for that cycle.
-A full pass over the tables takes 128 steps.
+A step that falls due in the cycle after an update and a flush were
+accepted together, whose slot belongs to the delayed update, is taken one
+cycle later, and the next step keeps the period. A full pass over the tables
+takes 128 steps.
 
 Pending-update forwarding (final revision)
 ------------------------------------------

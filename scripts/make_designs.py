@@ -22,6 +22,8 @@ BENCH_RUNS = [
     "+test=drops",
     "+test=directed",
     "+test=aging",
+    "+test=tables",
+    "+test=aging_flush",
 ]
 
 

@@ -366,6 +366,12 @@ package bpu_model_pkg;
       return update_with_flush_cycle != cycle - 1;
     endfunction
 
+    // The cycle after an update and a flush are accepted together belongs to
+    // the delayed update.
+    function bit update_delayed_by_flush(longint cycle);
+      return update_with_flush_cycle == cycle - 1;
+    endfunction
+
     function bit expected_fl_ready(longint cycle);
       if (in_reset || cycle < first_cycle + WalkCycles) begin
         return 1'b0;

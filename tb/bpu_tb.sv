@@ -189,9 +189,17 @@ module bpu_tb;
   bit last_update_accepted;
   bit last_flush_accepted;
 
+  // a delivered block kept back from the no-op updates, for its own training
+  int held_id;
+
+  // predictions by provider table, way, slot and direction
+  int provider_cases [MaxTables][2][4][2];
+
   // aging steps seen as upd_ready low
   bit aging_allowed;
   longint last_aging_cycle;
+  longint last_aging_due;
+  longint aging_due;
   int aging_steps;
 
   // register port requester, stepped on cfg_clk
@@ -326,11 +334,20 @@ module bpu_tb;
       expected_ready = model.expected_upd_ready(cycle);
       if (upd_ready !== expected_ready) begin
         if (expected_ready && aging_allowed) begin
-          if (last_aging_cycle >= 0 && cycle - last_aging_cycle != model.age_period) begin
-            fail($sformatf("aging step %0d cycles after the last one, AGE_PERIOD is %0d", cycle - last_aging_cycle, model.age_period));
+          // A step that falls due in the cycle after an update and a flush
+          // were accepted together is taken one cycle later, and the next
+          // one keeps the period.
+          if (last_aging_cycle >= 0) begin
+            aging_due = last_aging_due + model.age_period;
+            if (cycle != aging_due && !(cycle == aging_due + 1 && model.update_delayed_by_flush(aging_due))) begin
+              fail($sformatf("aging step %0d cycles after the last one was due, AGE_PERIOD is %0d", cycle - last_aging_due, model.age_period));
+            end
+          end else begin
+            aging_due = cycle;
           end
           model.aging_step(cycle);
           last_aging_cycle = cycle;
+          last_aging_due = aging_due;
           aging_steps++;
         end else begin
           fail($sformatf("upd_ready %b, expected %b", upd_ready, expected_ready));
@@ -498,6 +515,9 @@ module bpu_tb;
       check_contract(inputs, flush_accepted);
       model.step(cycle, inputs, update_accepted, flush_accepted, outcome, served, update);
       track_outstanding(expected, inputs, update_accepted, flush_accepted);
+      if (expected != null) begin
+        tally_providers(expected);
+      end
       if (traffic_attached) begin
         traffic.observe(cycle, inputs, update_accepted, flush_accepted, outcome, expected);
       end
@@ -525,6 +545,14 @@ module bpu_tb;
         finish_run();
       end
     endtask
+
+    function void tally_providers(block_record delivered);
+      for (int s = 0; s < 4; s++) begin
+        if (delivered.mask[s] && delivered.provider_table[s] != NoProvider) begin
+          provider_cases[delivered.provider_table[s]][delivered.provider_way[s]][s][delivered.provider_counter[s] >= 4]++;
+        end
+      end
+    endfunction
 
     // one line per cycle with +trace
     function void show_cycle(port_inputs inputs, bit update_accepted, bit flush_accepted, int outcome,
@@ -625,9 +653,17 @@ module bpu_tb;
       end
     endtask
 
+    // The requester is reset with the port, also by a pulse that no
+    // cfg_clk edge sees.
     task assert_cfg_reset();
       cfg_rst_n = 1'b0;
       cfg_req = 1'b0;
+      if (job_busy) begin
+        job_aborted = 1'b1;
+        job_busy = 1'b0;
+        job_posted = 1'b0;
+      end
+      port_state = PortIdle;
       -> drive_pins;
     endtask
 
@@ -1145,7 +1181,8 @@ module bpu_tb;
       for (int phase = 0; phase < 4; phase++) begin
         if (enable_phases != 0 && phase > 0) begin
           bit [31:0] control;
-          control = (phase == 3) ? 32'h3 : {30'd0, random.next()};
+          // phase 1 predicts from the base counters alone, phase 2 trains nothing
+          control = (phase == 3) ? 32'h3 : {29'd0, random.chance(50), (phase == 1) ? 2'b10 : 2'b01};
           write_register(AddressControl, control);
           $display("phase %0d: CTRL 0x%0x", phase, control);
         end
@@ -1226,6 +1263,21 @@ module bpu_tb;
         drain();
         read_all_registers();
       end
+
+      // A reset with nothing in flight, the settings and counters away from
+      // their reset values, and no event in the reset cycles to clock the
+      // counters.
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'h0042);
+      write_register(AddressControl, 32'h5);
+      idle(8);
+      core_reset(5, 0.41);
+      aging_allowed = 1'b0;
+      while (cycle < model.first_cycle + WalkCycles + 4) begin
+        tick(idle_inputs());
+      end
+      read_all_registers();
     endtask
 
     // register port reset alone, in mid-traffic and mid-access
@@ -1270,6 +1322,44 @@ module bpu_tb;
         end
         directed_checks++;
         idle(30 + random.below(40));
+      end
+
+      // a reset held across a single cfg_clk edge, and one between two edges
+      for (int edges = 1; edges >= 0; edges--) begin
+        while (job_busy) begin
+          tick(idle_inputs());
+        end
+        post_access(1'b0, AddressPredictions, 32'h0);
+        while (port_state == PortIdle) begin
+          tick(idle_inputs());
+        end
+        cfg_reset_pulses = 0;
+        fork
+          begin
+            @(posedge cfg_clk);
+            #1.0;
+            assert_cfg_reset();
+            repeat (edges) begin
+              @(posedge cfg_clk);
+            end
+            #(edges == 0 ? 4.0 : 1.0);
+            cfg_rst_n = 1'b1;
+            -> drive_pins;
+            cfg_reset_pulses++;
+          end
+        join_none
+        while (cfg_reset_pulses == 0) begin
+          tick(idle_inputs());
+        end
+        post_access(1'b0, AddressControl, 32'h0);
+        while (job_busy) begin
+          tick(idle_inputs());
+        end
+        if (job_aborted || !job_checked) begin
+          fail($sformatf("register access after a reset across %0d cfg_clk edges did not complete", edges));
+        end
+        directed_checks++;
+        idle(30);
       end
       traffic_attached = 1'b0;
       drain();
@@ -2081,6 +2171,523 @@ module bpu_tb;
       read_all_registers();
     endtask
 
+    // -------------------------------------------------------------------------
+    // table ladders
+
+    // a PC with the given index hash, tag hash and base column
+    function bit [42:0] hashed_pc(bit [6:0] index_value, bit [11:0] tag_value, bit [4:0] column);
+      bit [42:0] p;
+      p = random.next();
+      p[11:7] = column;
+      p[42:31] = p[42:31] ^ tag_hash(p) ^ tag_value;
+      p[6:0] = p[6:0] ^ index_hash(p) ^ index_value;
+      return p;
+    endfunction
+
+    // the oldest delivered block that no update has named, other than the
+    // one held back for its own training
+    function block_record retire_candidate();
+      for (int thread = 0; thread < 2; thread++) begin
+        for (int i = 0; i < live_id[thread].size(); i++) begin
+          block_record record;
+          if (live_updated[thread][i] || int'(live_id[thread][i]) == held_id) begin
+            continue;
+          end
+          record = model.metadata[live_id[thread][i]];
+          if (record != null && record.delivery_cycle <= cycle) begin
+            return record;
+          end
+        end
+      end
+      return null;
+    endfunction
+
+    // one cycle, with an update that trains nothing for an older block
+    task tick_retiring(port_inputs inputs);
+      if (!inputs.update_valid) begin
+        block_record record;
+        record = retire_candidate();
+        if (record != null) begin
+          inputs.update_valid = 1'b1;
+          inputs.update_id = record.id;
+          inputs.update_pc = record.pc;
+          inputs.update_offsets = record.offsets;
+          inputs.update_executed = 4'b0000;
+          inputs.update_outcome = 4'b0000;
+        end
+      end
+      tick(inputs);
+    endtask
+
+    task present_retiring(bit thread, bit [42:0] pc, bit [3:0] mask, bit [19:0] offsets, output block_record record);
+      while (!request_allowed(cycle + 1, thread) || flight_window(thread) >= 28) begin
+        tick_retiring(idle_inputs());
+      end
+      tick_retiring(request_inputs(thread, pc, mask, offsets));
+      record = last_served;
+      if (record == null) begin
+        fail($sformatf("ladder request of thread %0d not served", thread));
+      end
+    endtask
+
+    task await_retiring(block_record record);
+      while (record != null && cycle < record.delivery_cycle) begin
+        tick_retiring(idle_inputs());
+      end
+    endtask
+
+    // An update and a flush of one block, offered together until both are
+    // taken. The flush shifts the valid slots below flush_slot as zeros.
+    task train_and_flush(block_record record, bit [3:0] executed, bit [3:0] outcome, bit [1:0] flush_slot,
+                         bit flush_outcome, output longint landing);
+      bit update_done;
+      bit flush_done;
+      update_done = 1'b0;
+      flush_done = 1'b0;
+      landing = cycle;
+      while (!update_done || !flush_done) begin
+        port_inputs inputs;
+        inputs = new();
+        if (!update_done) begin
+          inputs.update_valid = 1'b1;
+          inputs.update_id = record.id;
+          inputs.update_pc = record.pc;
+          inputs.update_offsets = record.offsets;
+          inputs.update_executed = executed;
+          inputs.update_outcome = outcome & executed;
+        end
+        if (!flush_done) begin
+          inputs.flush_valid = 1'b1;
+          inputs.flush_id = record.id;
+          inputs.flush_slot = flush_slot;
+          inputs.flush_outcome = flush_outcome;
+        end
+        tick(inputs);
+        if (!update_done && last_update_accepted) begin
+          update_done = 1'b1;
+          landing = last_update.landing;
+        end
+        if (!flush_done && last_flush_accepted) begin
+          flush_done = 1'b1;
+        end
+      end
+      held_id = -1;
+    endtask
+
+    // a block of the given mask that every table misses and whose base
+    // counters predict not taken, so that it shifts zeros
+    task present_quiet(bit thread, bit [3:0] mask, output block_record record);
+      bit [42:0] pc;
+      bit [19:0] offsets;
+      offsets = random_offsets();
+      for (int tries = 0; tries < 20; tries++) begin
+        block_record guess;
+        pc = random.next();
+        guess = preview(thread, pc, mask, offsets);
+        if (!guess.taken && no_stray_hit(guess, mask, '0)) begin
+          break;
+        end
+      end
+      present_retiring(thread, pc, mask, offsets, record);
+    endtask
+
+    task shift_zeros(bit thread, int count);
+      while (count > 0) begin
+        block_record record;
+        longint landing;
+        int bits;
+        bits = (count > 4) ? 4 : count;
+        present_quiet(thread, 4'((1 << bits) - 1), record);
+        // Should it end taken after all, the flush puts zeros in its place.
+        if (record != null && record.taken) begin
+          held_id = record.id;
+          await_retiring(record);
+          train_and_flush(record, 4'b0000, 4'b0000, 2'(bits - 1), 1'b0, landing);
+        end
+        count -= bits;
+      end
+    endtask
+
+    task shift_one(bit thread);
+      block_record record;
+      longint landing;
+      present_quiet(thread, 4'b0001, record);
+      if (record != null) begin
+        held_id = record.id;
+        await_retiring(record);
+        train_and_flush(record, 4'b0000, 4'b0000, 2'd0, 1'b1, landing);
+      end
+    endtask
+
+    // One rung: the ladder block at the zero history, trained slot by slot
+    // with or against its prediction, then flushed with four zeros so that
+    // the history stays zero. A slot trained against its prediction
+    // allocates in the table above its provider. The next rung's request
+    // goes `lead` cycles before the writes land, which the final revision
+    // forwards from its write stages.
+    task ladder_step(bit thread, bit [42:0] pc, bit [19:0] offsets, bit [3:0] executed, bit [3:0] wrong, int lead);
+      block_record record;
+      longint landing;
+      present_retiring(thread, pc, 4'b1111, offsets, record);
+      if (record == null) begin
+        return;
+      end
+      held_id = record.id;
+      await_retiring(record);
+      train_and_flush(record, executed, record.direction ^ wrong, 2'd3, 1'b0, landing);
+      while (cycle < landing - lead - 1) begin
+        tick_retiring(idle_inputs());
+      end
+    endtask
+
+    // Climbs every slot from the base counter to the longest table and one
+    // step more. A paired slot has a correctly predicted step before each
+    // wrong one, which leaves each table's counter on the other side.
+    task ladder_climb(bit thread, bit [42:0] pc, bit [19:0] offsets, bit [3:0] paired, bit newer_first);
+      int wrong_steps [4];
+      block_record record;
+      if (model.history[thread][VisibleBits-1:0] != 0) begin
+        fail($sformatf("ladder: history of thread %0d is not zero", thread));
+        return;
+      end
+      for (int s = 0; s < 4; s++) begin
+        wrong_steps[s] = 0;
+      end
+      for (int step = 0; step < 2 * model.tables + 2; step++) begin
+        bit [3:0] executed;
+        bit [3:0] wrong;
+        executed = '0;
+        wrong = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (wrong_steps[s] <= model.tables && !(inject == "ladder" && s == 3)) begin
+            executed[s] = 1'b1;
+            if (!paired[s] || step % 2 == 0) begin
+              wrong[s] = 1'b1;
+              wrong_steps[s]++;
+            end
+          end
+        end
+        if (executed == 0) begin
+          break;
+        end
+        ladder_step(thread, pc, offsets, executed, wrong, model.forwarding ? 1 + ((step + newer_first) % 2) : 0);
+      end
+      record = preview(thread, pc, 4'b1111, offsets);
+      for (int s = 0; s < 4; s++) begin
+        if (record.provider_table[s] != model.tables - 1) begin
+          fail($sformatf("ladder: slot %0d climbed to table %0d", s, record.provider_table[s]));
+        end
+      end
+      directed_checks++;
+    endtask
+
+    // Moves a single one through the history, from position 0 to past the
+    // longest table. With the one at position p, L(k) <= p < L(k+1), tables
+    // 0 to k read the ladder's set and tags and the longer ones another set,
+    // so table k provides and table k-1 gives the alternate. Each probe is
+    // flushed with 1 to 4 zeros while the one sits on the next table's taps.
+    task ladder_sweep(bit thread, bit [42:0] pc, bit [19:0] offsets, bit train);
+      int targets [MaxTables];
+      int position;
+      int last;
+      block_record record;
+      longint landing;
+
+      last = model.tables - 2;
+      for (int k = 0; k <= last; k++) begin
+        targets[k] = model.lengths[k + 1] - 1 - random.below(4);
+        if (targets[k] < model.lengths[k]) begin
+          targets[k] = model.lengths[k];
+        end
+      end
+
+      shift_one(thread);
+      position = 0;
+      for (int k = 0; k <= last; k++) begin
+        int count;
+        shift_zeros(thread, targets[k] - position);
+        position = targets[k];
+        present_retiring(thread, pc, 4'b1111, offsets, record);
+        if (record == null) begin
+          continue;
+        end
+        held_id = record.id;
+        count = 1 + random.below(4);
+        if (k < last && count > targets[k + 1] - position) begin
+          count = targets[k + 1] - position;
+        end
+        await_retiring(record);
+        train_and_flush(record, train ? 4'b1111 : 4'b0000, record.direction, 2'(count - 1), 1'b0, landing);
+        position += count;
+      end
+      shift_zeros(thread, VisibleBits - position);
+
+      // the longest table, from the zero history
+      present_retiring(thread, pc, 4'b1111, offsets, record);
+      if (record != null) begin
+        held_id = record.id;
+        await_retiring(record);
+        train_and_flush(record, train ? 4'b1111 : 4'b0000, record.direction, 2'd3, 1'b0, landing);
+      end
+    endtask
+
+    // A ladder is a set of PCs that read one set of every table at the zero
+    // history, with other tags and base columns. The first climbs into way 0
+    // and has its entries made useful. The second then finds way 0 taken
+    // wherever that worked and climbs into way 1.
+    function bit ladder_clean(bit [42:0] pcs [4], bit [19:0] offsets);
+      for (int i = 0; i < 4; i++) begin
+        if (!no_stray_hit(preview(i % 2, pcs[i], 4'b1111, offsets), 4'b1111, '0)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    task ladder(bit thread, bit [3:0] paired, bit [42:0] pcs [4], bit [19:0] offsets);
+      ladder_climb(thread, pcs[0], offsets, paired, 1'b1);
+      ladder_sweep(thread, pcs[0], offsets, 1'b1);
+      ladder_climb(!thread, pcs[1], offsets, paired, 1'b0);
+      ladder_sweep(!thread, pcs[1], offsets, 1'b1);
+      ladder_sweep(thread, pcs[0], offsets, 1'b0);
+    endtask
+
+    // After a full aging pass only the first PC's entries are made useful
+    // again, so a third PC climbing the same set replaces the second one's
+    // entries in way 1. A useful bit that aging missed sends it elsewhere.
+    task ladder_aging(bit thread, bit [42:0] pcs [4], bit [19:0] offsets, bit [6:0] row);
+      int steps;
+      steps = aging_steps;
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd3);
+      write_register(AddressControl, 32'h7);
+      while (aging_steps - steps < Rows) begin
+        tick_retiring(idle_inputs());
+      end
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      idle(8);
+      ladder_sweep(thread, pcs[0], offsets, 1'b1);
+      ladder_climb(!thread, pcs[2], offsets, 4'b0000, 1'b1);
+      ladder_sweep(!thread, pcs[1], offsets, 1'b0);
+
+      // both ways useful again, then an aging step met in S2
+      ladder_sweep(!thread, pcs[2], offsets, 1'b1);
+      aging_collision(thread, pcs[3], offsets, row, 2);
+      ladder_sweep(thread, pcs[0], offsets, 1'b0);
+    endtask
+
+    // A block at the zero history whose allocation candidate depends on one
+    // aging step of the ladder's set: the request goes `lead` cycles before
+    // the step's write lands, at the end of its S1 (lead 1) or S2 (lead 2).
+    // The final revision forwards the cleared useful bits and allocates in
+    // the way that the step frees; the base revision sees the set as before.
+    task aging_collision(bit thread, bit [42:0] pc, bit [19:0] offsets, bit [6:0] row, int lead);
+      block_record record;
+      block_record early;
+      block_record late;
+      longint request_cycle;
+      longint accepted;
+      update_result result;
+      bit telling;
+
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd2);
+      write_register(AddressControl, 32'h7);
+      while (!(last_aging_cycle == cycle && model.age_row == (int'(row) + 1) % Rows)) begin
+        tick_retiring(idle_inputs());
+      end
+      request_cycle = cycle + 6 - lead;
+      early = model.evaluate_with(thread, pc, 4'b1111, offsets, request_cycle, 0);
+      late = model.evaluate_with(thread, pc, 4'b1111, offsets, request_cycle, 2);
+      telling = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < Partitions; p++) begin
+          if (early.candidate_valid[p][s] != late.candidate_valid[p][s]
+              || early.candidate_table[p][s] != late.candidate_table[p][s]
+              || early.candidate_way[p][s] != late.candidate_way[p][s]) begin
+            telling = 1'b1;
+          end
+        end
+      end
+      if (!telling) begin
+        fail($sformatf("aging collision: the step of set %0d changes no candidate", row));
+      end
+      while (cycle < request_cycle - 1) begin
+        tick_retiring(idle_inputs());
+      end
+      present_retiring(thread, pc, 4'b1111, offsets, record);
+      if (record == null || record.request_cycle != request_cycle) begin
+        fail($sformatf("aging collision: request not presented in cycle %0d", request_cycle));
+        return;
+      end
+      // The flush waits until aging is off: an update and a flush accepted
+      // together would meet an aging step, which +test=aging_flush covers.
+      held_id = record.id;
+      await_retiring(record);
+      update_block(record, 4'b1111, ~record.direction, accepted, result);
+      held_id = -1;
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      flush_block(record, 2'd3, 1'b0, accepted);
+      while (cycle < result.landing) begin
+        tick_retiring(idle_inputs());
+      end
+      idle(8);
+      directed_checks++;
+    endtask
+
+    // Updates accepted together with flushes while aging runs: upd_ready
+    // shows the aging steps at their period all the same.
+    task run_aging_flush();
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd5);
+      write_register(AddressControl, 32'h7);
+      for (int i = 0; i < 40; i++) begin
+        block_record record;
+        longint landing;
+        repeat (random.below(5)) begin
+          tick_retiring(idle_inputs());
+        end
+        present_quiet(i % 2, 4'b0001, record);
+        if (record != null) begin
+          held_id = record.id;
+          await_retiring(record);
+          train_and_flush(record, 4'b0001, 4'b0000, 2'd0, 1'b0, landing);
+        end
+      end
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      $display("aging_flush: %0d aging steps", aging_steps);
+      idle(12);
+      read_all_registers();
+    endtask
+
+    // Random bits through the history: blocks of random masks that stand as
+    // predicted or are flushed at a random slot with a random outcome, so
+    // that every fold takes leaving bits through both of its update paths.
+    // Zeros then bring the zero history back, and a probe sweep finds any
+    // table whose fold went wrong on the way.
+    task ladder_noise(bit thread, bit [42:0] pc, bit [19:0] offsets, int blocks);
+      for (int i = 0; i < blocks; i++) begin
+        block_record record;
+        longint landing;
+        bit [3:0] mask;
+        bit [42:0] noise_pc;
+        bit [19:0] noise_offsets;
+        mask = random.next();
+        noise_pc = random.next();
+        noise_offsets = random_offsets();
+        present_retiring(thread, noise_pc, mask, noise_offsets, record);
+        if (record != null && random.chance(50)) begin
+          bit [1:0] flush_slot;
+          bit flush_outcome;
+          flush_slot = random.below(4);
+          flush_outcome = random.chance(50);
+          held_id = record.id;
+          await_retiring(record);
+          train_and_flush(record, 4'b0000, 4'b0000, flush_slot, flush_outcome, landing);
+        end
+      end
+      shift_zeros(thread, VisibleBits);
+      ladder_sweep(thread, pc, offsets, 1'b0);
+    endtask
+
+    // Right after the walk every entry is zero, so the all-ones tag misses
+    // in every set. A row that the walk skipped keeps its power-up contents.
+    task walk_probe();
+      while (cycle < model.first_cycle + WalkCycles) begin
+        tick_retiring(idle_inputs());
+      end
+      for (int row = 0; row < Rows; row++) begin
+        block_record record;
+        present_retiring(row % 2, hashed_pc(row, 12'hfff, random.below(32)), 4'b1111, 20'h0, record);
+        if (record != null && (!no_stray_hit(record, 4'b1111, '0) || record.taken)) begin
+          fail($sformatf("walk probe of set %0d hits in the model", row));
+        end
+      end
+      directed_checks++;
+    endtask
+
+    // Every table as provider in both ways, every slot and both directions.
+    // The second ladder's set, tags and columns are the complements of the
+    // first's, so every tag bit is written and matched as 0 and as 1.
+    task run_tables();
+      int covered;
+      bit [6:0] row;
+      bit [42:0] first [4];
+      bit [42:0] second [4];
+      bit [19:0] offsets;
+      bit found;
+
+      walk_probe();
+      found = 1'b0;
+      for (int tries = 0; tries < 20 && !found; tries++) begin
+        bit [11:0] tags [4];
+        bit [4:0] columns [4];
+        row = random.next();
+        offsets = random_offsets();
+        tags[0] = random.next();
+        columns[0] = random.below(32);
+        for (int i = 1; i < 4; i++) begin
+          tags[i] = tags[0] ^ 12'(random.next());
+          columns[i] = columns[0] ^ 5'(i * 11);
+        end
+        found = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          first[i] = hashed_pc(row, tags[i], columns[i]);
+          second[i] = hashed_pc(~row, ~tags[i], ~columns[i]);
+          for (int other = 0; other < i; other++) begin
+            if ($countones(tags[i] ^ tags[other]) < 2) begin
+              found = 1'b0;
+            end
+          end
+        end
+        found = found && ladder_clean(first, offsets) && ladder_clean(second, offsets);
+      end
+      if (!found) begin
+        fail("tables: no clean ladder PCs");
+        finish_run();
+      end
+
+      ladder(1'b0, 4'b0000, first, offsets);
+      ladder_noise(1'b0, first[0], offsets, 64);
+      ladder_noise(1'b1, first[1], offsets, 64);
+      ladder_aging(1'b0, first, offsets, row);
+
+      // In the second ladder way 0 of table 0 holds the second PC's entry
+      // and way 1 is free, so the third PC settles there and meets the aging
+      // step from table 0, with table 1 as its candidate.
+      ladder(1'b1, 4'b1111, second, offsets);
+      ladder_noise(1'b1, second[0], offsets, 64);
+      ladder_noise(1'b0, second[1], offsets, 64);
+      ladder_step(1'b0, second[2], offsets, 4'b1111, 4'b1111, 0);
+      aging_collision(1'b0, second[2], offsets, ~row, 1);
+      ladder_sweep(1'b1, second[0], offsets, 1'b0);
+
+      covered = 0;
+      for (int j = 0; j < model.tables; j++) begin
+        for (int w = 0; w < 2; w++) begin
+          for (int s = 0; s < 4; s++) begin
+            for (int d = 0; d < 2; d++) begin
+              if (provider_cases[j][w][s][d] == 0) begin
+                fail($sformatf("tables: table %0d way %0d slot %0d never provided direction %0d", j, w, s, d));
+              end else begin
+                covered++;
+              end
+            end
+          end
+        end
+      end
+      $display("tables: %0d of %0d provider cases (table, way, slot, direction) seen", covered, model.tables * 16);
+      directed_checks++;
+      idle(12);
+      read_all_registers();
+    endtask
+
     // useful-bit aging
     task run_aging();
       bit [31:0] value;
@@ -2176,6 +2783,8 @@ module bpu_tb;
         "drops": run_drops();
         "directed": run_directed();
         "aging": run_aging();
+        "tables": run_tables();
+        "aging_flush": run_aging_flush();
         "watchdog": begin
           cycle_limit = 2000;
           forever begin
@@ -2255,6 +2864,10 @@ module bpu_tb;
     cfg_reset_seen = 1'b0;
     cfg_reset_pulses = 0;
     first_served_cycle = -1;
+    held_id = -1;
+    foreach (provider_cases[j, w, s, d]) begin
+      provider_cases[j][w][s][d] = 0;
+    end
     reset_assert_cycle = 0;
     update_offered_in_walk = 1'b0;
     aging_steps = 0;
