@@ -26,6 +26,7 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=workload +inject=model|model self-test" \
   "+test=random +seed=1 +inject=flight|contract: block ID .* given out again" \
   "+test=random +seed=1 +inject=restore|contract: thread 0 presented . cycles after its flush" \
+  "+test=tables +inject=ladder|ladder: slot . climbed to table" \
   "+test=watchdog|watchdog: no verdict"
 
 # Every run of $(1) (a file of plusargs, one run a line) with the command
