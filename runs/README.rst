@@ -54,3 +54,12 @@ estimates.
      - 0
      - 0 router violations
      - 9,760 die; 52.3% / 56.1%
+   * - 005
+     - testbench, both levels and revisions
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 27 to 28 of 30; coverage 100%
