@@ -87,6 +87,22 @@ ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/resul
 	$(SIGNOFF) run signoff/bpu_top.toml -D variant=base --early $(BUILD)/bpu_top-base/synth/results/1_2_yosys.v \
 	  --out $(CI_OUT)/early-bpu_top-base
 
+# Sign-off: every level of both revisions from the sources to GDS, the
+# sign-off command's whole run on each (the partition first, since the top's
+# level check reads its report), then the project's own checks. Every step
+# runs, and the target fails if any did.
+SIGNOFF_CORES ?= 6
+
+.PHONY: signoff $(addprefix signoff-,$(REVISIONS))
+signoff: $(addprefix signoff-,$(REVISIONS))
+
+$(addprefix signoff-,$(REVISIONS)): signoff-%: part-gds-% top-gds-%
+	@status=0; \
+	$(SIGNOFF) run signoff/bpu_part.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks-$* || status=1; \
+	exit $$status
+
 .PHONY: designs
 designs:
 	python3 scripts/make_designs.py
@@ -95,5 +111,8 @@ designs:
 help:
 	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-eqcheck-REV part-image-REV"
 	@echo "top: top-synth-REV"
+	@echo "back end: part-cts-REV part-route-REV part-gds-REV top-cts-REV top-route-REV top-gds-REV"
+	@echo "own checks: check-flat-REV check-scan-REV check-xprop-REV check-targets-REV checks-REV check-faults"
+	@echo "sign-off: signoff signoff-REV"
 	@echo "checks: ci ci-function ci-flow ci-eqcheck ci-floorplan ci-early"
 	@echo "REV is one of: $(REVISIONS)"
