@@ -251,80 +251,133 @@ Clock tree
 
 The top's tree serves three kinds of clock pin: about 2,300 registers and
 clock gates of the top, the top's five register files, and the clock pins of
-the four partitions. Each partition brings its own tree behind its pin, with
-its register files clocked about 70 ps ahead of its registers at the slow
-corner:
+the four partitions. Each partition brings its own tree behind its pin, and
+clocks its register files well ahead of its registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - inside a partition, behind its pin (ps)
-     - slow
-     - fast
+   * - behind the partition's pin, slow corner (ps)
+     - base
+     - final
    * - register files, earliest
      - 125
-     - 87
+     - 126
    * - registers, mean
      - 193
-     - 122
+     - 193
    * - registers, latest
      - 203
-     - 128
+     - 204
 
-Flat skew is measured over all of these, from the ``clk`` port to every
-register and register file in the die, so the partition alone spends about
-78 ps of the 100 ps allowed. The top therefore places its own sinks inside
-that spread rather than beside it. We aim the top's registers at the middle
-of it, 164 ps after the partition pins at the slow corner, and read the two
-edges from the partition flow's clock report (``final.clock.rpt``), so the aim
-follows the partition.
+Flat skew is measured from the ``clk`` port to every register and register
+file in the die, so a partition alone spends about 80 ps of the 100 ps
+allowed. The top therefore puts its own sinks inside that spread rather than
+beside it. We aim the top's registers at its middle, 164 ps after the
+partition pins at the slow corner, and read both edges from the partition
+flow's clock report (``final.clock.rpt``), so the aim follows the partition.
 
-The tree is built in three parts by ``flow/top/cts.tcl``:
+The tree is built in three parts by ``flow/top/cts.tcl``, with the settings
+in ``flow/top/settings.tcl``:
 
 #. The tree builder clocks the top's registers alone, from the port at the
    northeast corner, with SLVT buffers and a skew bound of 20 ps. The
    register files and the partitions are taken off the clock net first.
-#. Each top register file gets a leaf buffer of its own, hung on the branch
-   of the register tree that clocks it closest to 30 ps ahead of the
-   registers' mean arrival, as inside the partition.
-#. The partitions get a trunk of their own. It leaves the register tree
-   after its first buffer, and one trunk buffer at the top of the strip under
+   The tree is 9 to 11 levels deep, mostly for the 135 um climb from the
+   port down to the strip and for the clock gates.
+#. Each top register file gets a leaf buffer of its own, hung on the
+   ungated branch of the register tree that clocks it closest to 15 ps ahead
+   of the registers' mean arrival. A leaf that stays more than 10 ps early
+   gets delay buffers in front of it.
+#. The partitions get a trunk of their own, which leaves the register tree
+   after its first buffer. One trunk buffer at the top of the strip under
    the middle of the die drives four leaf buffers, one per partition. The
    north row's leaves stand in the strip as well and drive their pins 71 um
-   up the vertical channel. Each leaf is sized (BUFx2 to BUFx16f, SLVT) so
-   that its pin sees the same edge as the latest one, and a leaf that stays
-   more than 5 ps early at its smallest size gets a delay buffer in front.
+   up the vertical channel. Each leaf is sized (BUFx8, BUFx12f or BUFx16f,
+   SLVT) so that its pin sees the same edge as the latest one, and a leaf
+   that stays more than 5 ps early gets a delay buffer in front.
 
 Last, whichever side is early gets a chain of BUFx4 delay buffers at its
 root, one at a time, until the top's registers are within half a buffer of
-the aim. After global routing the leaves are sized once more on the routes'
-parasitics, because the router takes the north wires up the channel on other
-layers than the estimate assumes. This took the skew between the partitions
-from 15 ps to 3 ps.
+the aim. Both revisions needed one, the base revision on the register side
+and the final revision on the partition side.
 
-For the base revision at global route (arrivals midway between early and
-late, ps):
+The leaves are not made smaller than BUFx8, because the partition's own
+tree turns a slow edge at its pin into insertion that the pin's arrival does
+not show. With BUFx2 leaves on the north row the pins matched within 3 ps at
+the top, and the north partitions were still 13 ps late in flat timing.
+After global routing the leaves are sized once more on the routes'
+parasitics, because the router takes the north wires up the channel on
+other layers than the estimate assumes.
+
+Measured on the routed top with extracted parasitics (arrivals midway
+between early and late, ps):
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - slow
-     - fast
+     - base, slow
+     - base, fast
+     - final, slow
+     - final, fast
    * - partition clock pins
-     - 184 to 187
-     - 128 to 129
+     - 140 to 148
+     - 95 to 99
+     - 166 to 173
+     - 111 to 114
    * - top registers
-     - 346 to 364
-     - 225 to 243
+     - 302 to 322
+     - 193 to 205
+     - 311 to 335
+     - 198 to 211
    * - top register files
-     - 326 to 339
-     - 218 to 230
+     - 296 to 300
+     - 188 to 196
+     - 305 to 327
+     - 197 to 215
 
-The top's sinks fall between the partitions' register files (309 ps) and
-their latest registers (390 ps) at the slow corner. The tree's depth of 9 to
-11 levels comes mostly from the climb from the port at the north edge to the
-strip, about 135 um, and from the clock gates.
+The partition pins spread by up to 8 ps at the top, but in flat timing,
+where the edge at each pin counts too, the four partitions come within 4 ps
+of each other. Flat timing at the slow corner gives these figures against
+the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - insertion delay (ps)
+     - skew (ps)
+     - earliest sink
+     - latest sink
+   * - base
+     - 371.0
+     - 89.5
+     - a register file in ``u_part2``
+     - a register in ``u_part0``
+   * - final
+     - 398.4
+     - 88.7
+     - a register file in ``u_part3``
+     - a register in ``u_part0``
+
+Routing
+-------
+
+The top routes signals and clocks on M2 to M7. Two details of the strip
+matter there. The back-to-back register files stand 64 nm apart rather than
+abutted, because their full-area obstructions on M1 to M3 would otherwise
+lie 10 nm apart and break the spacing rule. Where an M5 track runs right
+over a register file's pin column, the router lands vias on the pins, and
+their M4 enclosure comes within the end-of-line spacing of the macro's own
+M4 supply stripes. The two base macros that face the middle gap had their
+pin columns under such tracks and gave about 740 markers. The global route
+stage therefore closes M5 over every register file's pin column, so that
+each pin is reached along M4, and detailed routing ends with no marker.
+
+The clock and reset pins stand 6 um from the east corner, between two M7
+supply straps. At 4 um the clock pin touched the strap at 326 um and the
+router found no access to either pin.
 
 Power grid
 ----------

@@ -107,7 +107,9 @@ foreach name [lrange $partitions 0 1] {
 if { $loop_west > $loop_east } {
   error "no pins of $loop_ports on [lrange $partitions 0 1]"
 }
-set macro_pitch [snap_up $macro_width $site_width]
+# The pairs stand a gap apart, because the macros' full-area obstructions on
+# M1 to M3 would otherwise sit 10 nm apart and break the spacing rule.
+set macro_pitch [snap_up [expr { $macro_width + $macro_pair_gap }] $site_width]
 set west_pair [snap_up [expr { $loop_west - $loop_gap_margin - 2 * $macro_pitch }] $site_width]
 set east_pair [snap_up [expr { $loop_east + $loop_gap_margin }] $site_width]
 set base_x [list $west_pair [expr { $west_pair + $macro_pitch }] $east_pair [expr { $east_pair + $macro_pitch }]]

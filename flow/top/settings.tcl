@@ -1,7 +1,13 @@
 # Top layout settings, by stage
 
-# The placed partition's timing view joins the platform's libraries.
-read_liberty $::env(PART_LIB)
+# The partition's timing views join the platform's libraries, the slow one
+# alone before the clock tree and one for each corner after it.
+if { [llength $corners] > 1 } {
+  read_liberty -corner slow $::env(PART_LIB)
+  read_liberty -corner fast $::env(PART_LIB_FAST)
+} else {
+  read_liberty $::env(PART_LIB)
+}
 
 # floorplan, in um
 set site asap7sc7p5t
@@ -13,6 +19,7 @@ set loop_ports {match_hit match_dir s2_end}
 set loop_gap_margin 2.0
 set macro_halo_x 1.0
 set macro_halo_y 1.0
+set macro_pair_gap 0.05
 # Register files stand on a multiple of the M4 pitch, which puts their M4
 # pins on tracks.
 set macro_y_grid 0.048
@@ -21,7 +28,10 @@ set macro_y_grid 0.048
 set pin_track_grid {0.012 0.048}
 set edge_pin_layers {M4 M5}
 set clock_pin_layer M7
-set clock_pin_inset 4.0
+# The clock and reset pins stand between two M7 supply straps. At 4 um the
+# clock pin touched the strap at 326 um, the reset pin lay under it, and the
+# router found no access to either.
+set clock_pin_inset 6.0
 set pin_margin 2.0
 set south_pin_clearance 4.0
 set south_pin_span 30.0
@@ -53,3 +63,50 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_column_width 12.0
 set sync_first_stage {*sync*stage1*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# clock tree: SLVT buffers, clock wires estimated on M5
+set clock_port clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Partition clocks: one trunk buffer at the top of the strip, under the four
+# clock pins, and a leaf buffer for each partition, sized so that the four
+# pins see the same edge. The north row's leaves stand in the strip too and
+# drive their pins up the vertical channel.
+set partition_trunk_buffer BUFx16f_ASAP7_75t_SL
+# No leaf is smaller than BUFx8. A weak leaf on a north pin's climb slows the
+# edge at the pin, which the partition's own tree turns into more insertion
+# in flat timing than the pin's arrival shows: 13 ps behind a BUFx2 and 7 ps
+# behind a BUFx4.
+set partition_leaf_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set partition_buffer_inset 3.0
+set partition_match_limit 5.0
+
+# The top's registers are aimed at the middle of the partition's own clock
+# pins (its register files early, its registers late, at the slow corner), so
+# that flat skew stays inside the spread that the partition brings. Whichever
+# side comes early is delayed by a chain of these at its root.
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_limit 16
+
+# register files: a leaf buffer each on the register tree, this far (ps, slow
+# corner) ahead of the top registers' mean arrival, tried on the likeliest
+# few branches, and delayed while it is early by more than the limit
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_lead 15
+set macro_clock_tries 8
+set macro_match_limit 10
+
+# Timing repair, in ps. Flat timing takes the port budgets from the mean
+# arrival over the partitions' registers too, which took 4 ps off the top's
+# scan enable hold at the fast corner, so the top keeps 12.
+set hold_margin 12
+
+# routing: M5 closed this far (um) on either side of a register file's pin
+# column
+set pin_column_margin 0.018
+
+# fill: filler cells alone, in every Vt
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,24 @@
+# Fill, the final database and netlist, and timing on extracted parasitics
+
+source [file dirname [file dirname [file normalize [info script]]]]/common/load.tcl
+source [file dirname [file normalize [info script]]]/reports.tcl
+set ::clock_tree_built 1
+load_stage 10_route
+stage_checks {clocked timed power_grid placement routed route_violations antennas}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written ahead of it.
+save_stage
+write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(RESULTS_DIR)/final.v
+
+set reports $::env(REPORTS_DIR)/$::env(STAGE)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+check_endpoints
+report_top_clock $reports.clock.rpt
+report_corners $reports
