@@ -11,15 +11,17 @@ VIEW_CORNER_BC = fast
 
 # One run of the top's layout: $(1) folder, $(2) revision, $(3) stage name,
 # $(4) script, $(5) file that the run must leave behind, $(6) laypnr's own
-# options, $(7) the script that laypnr starts
+# options, $(7) the script that laypnr starts, $(8) more of the environment
 top_run = mkdir -p $(1)/logs $(1)/reports && \
   DESIGN_NAME=bpu_top RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
   SDC_FILE=$(abspath $(TOP_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
   PART_LEF=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef) \
   PART_LIB=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.lib) \
+  PART_LIB_FAST=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_BC.lib) \
   PART_NETLIST=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part.v) \
   PART_SPEF=$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.spef) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(3) STAGE_SCRIPT=$(4) FLOW_LEVEL=top \
+  PART_CLOCK_REPORT=$(abspath $(BUILD)/bpu_part-$(2)/reports/final.clock.rpt) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' STAGE=$(3) STAGE_SCRIPT=$(4) FLOW_LEVEL=top $(8) \
   taskset -c $(TOP_CPUS) $(LAYPNR) $(6) -exit -no_init -no_splash -threads $(TOP_THREADS) $(7) \
   > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }; \
   test -s $(5) || { echo "$(3): $(5) not written"; exit 1; }
@@ -31,6 +33,15 @@ top_run = mkdir -p $(1)/logs $(1)/reports && \
 # STA-3793). Those two pass, and the flat loop report times the inside.
 top_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,--no-guess --allow STA-3792$(comma)STA-3793,tools/stage_checks.tcl)
 top_report = $(call top_run,$(1),$(2),$(3),$(4),$(5),,$(4))
+
+# From the clock tree on, a stage times and repairs at the slow and the fast
+# corner, with the partition's own settings and allowances (tools/flow.mk).
+# Behind the tree, laypnr counts the 18 inputs that drive nothing as
+# unconstrained endpoints (STA-9764). That passes here, and each stage fails
+# on any other unconstrained endpoint by a check of its own.
+TOP_BACKEND_OPTIONS = --no-guess --allow STA-3792$(comma)STA-3793$(comma)STA-9764$(comma)$(subst --allow ,,$(BACKEND_OPTIONS))
+top_backend_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,$(TOP_BACKEND_OPTIONS),tools/stage_checks.tcl,$(BACKEND_ENV))
+TOP_BACKEND_SOURCES = flow/top/reports.tcl flow/part/reports.tcl $(TOP_STAGE_SOURCES)
 
 TOP_STAGE_SOURCES = flow/common/load.tcl flow/common/platform.tcl flow/top/settings.tcl tools/stage_checks.tcl $(TOP_SDC)
 
@@ -94,6 +105,58 @@ $$(TOP_DIR_$(1))/7_place.png: $$(TOP_DIR_$(1))/7_place.odb $$(call hashed,flow/t
 	  openroad -exit -no_init -no_splash flow/top/image.tcl > $$(@:.png=.image.log) 2>&1 \
 	  || { tail -20 $$(@:.png=.image.log); exit 1; }
 	test -s $$@
+
+# Clock tree on the routed partitions' views, whose clock report sets the
+# aim of the top's registers
+$$(TOP_DIR_$(1))/8_cts.odb: $$(TOP_DIR_$(1))/7_place.odb $(BUILD)/bpu_part-$(1)/reports/final.clock.rpt \
+    $$(ABSTRACT_DIR_$(1))/bpu_part_BC.lib $$(call hashed,flow/top/cts.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),8_cts,flow/top/cts.tcl)
+
+# laypnr ends a global route with overflow without an error, so the stage
+# reads the total off the final congestion report, as the partition's does.
+$$(TOP_DIR_$(1))/9_global_route.odb: $$(TOP_DIR_$(1))/8_cts.odb $$(call hashed,flow/top/global_route.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),9_global_route,flow/top/global_route.tcl)
+	awk '/^Total / { overflow = $$$$NF } END { if (overflow != "0") { print "global route overflow: " overflow; exit 1 } }' \
+	  $$(TOP_DIR_$(1))/logs/9_global_route.log
+
+$$(TOP_DIR_$(1))/10_route.odb: $$(TOP_DIR_$(1))/9_global_route.odb $$(call hashed,flow/top/route.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),10_route,flow/top/route.tcl)
+
+$$(TOP_DIR_$(1))/final.odb: $$(TOP_DIR_$(1))/10_route.odb $$(call hashed,flow/top/final.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),final,flow/top/final.tcl)
+	test -s $$(TOP_DIR_$(1))/final.v && test -s $$(TOP_DIR_$(1))/final.spef
+
+$$(TOP_DIR_$(1))/final.def $$(TOP_DIR_$(1))/final.v $$(TOP_DIR_$(1))/final.spef: $$(TOP_DIR_$(1))/final.odb
+
+# GDS: the routed top with the cells' layouts, the register files (which have
+# none) and each partition's own GDS
+$$(TOP_DIR_$(1))/final.gds: $$(TOP_DIR_$(1))/final.odb $(BUILD)/bpu_part-$(1)/final.gds
+	mkdir -p $$(TOP_DIR_$(1))/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(TOP_DIR_$(1))/objects/klayout.lyt --lef-files $(PART_LEFS) $$(ABSTRACT_DIR_$(1))/bpu_part.lef \
+	  --reference-dir $$(TOP_DIR_$(1))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=bpu_top \
+	  -rd in_def=$$$$(realpath $$(TOP_DIR_$(1)))/final.def \
+	  -rd in_files="$(PART_GDS) $$(abspath $(BUILD)/bpu_part-$(1)/final.gds)" -rd seal_file= \
+	  -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $$(TOP_DIR_$(1)))/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$(TOP_DIR_$(1))/logs/gds.log 2>&1 \
+	  || { tail -20 $$(TOP_DIR_$(1))/logs/gds.log; exit 1; }
+	test -s $$@
+
+# layout picture of a stage after placement
+$$(TOP_DIR_$(1))/%.png: $$(TOP_DIR_$(1))/%.odb $$(call hashed,flow/top/image.tcl)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$(TOP_DIR_$(1))/$$*.def IMAGE_FILE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_LEF=$$(ABSTRACT_DIR_$(1))/bpu_part.lef \
+	  openroad -exit -no_init -no_splash flow/top/image.tcl > $$(@:.png=.image.log) 2>&1 \
+	  || { tail -20 $$(@:.png=.image.log); exit 1; }
+	test -s $$@
+
+.PHONY: top-cts-$(1) top-global-route-$(1) top-route-$(1) top-final-$(1) top-gds-$(1)
+top-cts-$(1): $$(TOP_DIR_$(1))/8_cts.odb
+top-global-route-$(1): $$(TOP_DIR_$(1))/9_global_route.odb
+top-route-$(1): $$(TOP_DIR_$(1))/10_route.odb
+top-final-$(1): $$(TOP_DIR_$(1))/final.odb
+top-gds-$(1): $$(TOP_DIR_$(1))/final.gds
 
 .PHONY: top-abstract-$(1) top-floorplan-$(1) top-place-$(1) top-report-$(1)
 top-abstract-$(1): $$(addprefix $$(ABSTRACT_DIR_$(1))/bpu_part_,$$(addsuffix .lib,$(TOP_VIEW_CORNERS)))
