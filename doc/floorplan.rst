@@ -4,7 +4,7 @@ Erice-BPU top floorplan
 The top is a landscape die of about 330 x 207 um at five tables per
 partition. The four partitions fill it in two rows of two, with a channel of
 about 10 um between the columns and between the rows, and the top's own logic
-lives in a strip about 45 um high along the south edge. The top routes up to
+lives in a strip about 75 um high along the south edge. The top routes up to
 M7 and the partitions up to M6, so the only top-level wires that pass over a
 partition are vertical M7 wires. Everything below follows from that rule,
 from the size of the register file macros and from the S2 loop, which leaves
@@ -19,9 +19,11 @@ with the partition outline at RTL freeze. Its settings are in
 Die
 ---
 
-The partition outline is 160 x 76 um at five tables, as the specification
-plans it. Two columns and the channel give the width, and the strip, two
-partition rows and the channel give the height:
+The partition outline is 160 x 61 um at five tables, which places the final
+revision at the specification's 55% (the specification planned 160 x 76 um,
+before the partitions' logic was measured). Two columns and the channel give
+the width. The die is held to 1.6:1, and the strip takes the height that the
+two partition rows and the channel leave, down to whole rows:
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +34,15 @@ partition rows and the channel give the height:
    * - die width
      - 160 + 10.264 + 160
      - 330.264
-   * - strip height
-     - 0.58 + 33.6 macro + 1.0 keep-out + 9.2 of rows, on the row grid
-     - 44.55
-   * - channel between the rows
-     - 10
-     - 10.0
    * - die height
-     - 44.55 + 76 + 10 + 76
+     - 330.264 / 1.6, on the row grid
      - 206.55
+   * - strip height
+     - 206.55 - 61 - 10 - 61, down to whole rows
+     - 74.52
+   * - channel between the rows
+     - what the strip's rounding leaves
+     - 10.03
    * - aspect ratio
      - 330.264 / 206.55
      - 1.60
@@ -53,8 +55,8 @@ specification's 12 um. There is no ring. The partitions stand flush with the
 west, north and east edges, and the core starts two rows (0.54 um) above the
 south edge, so that the lowest M1 and M2 rails lie inside the die.
 
-At four tables the same rules give 302.2 x 194.7 um, and at three about
-274 x 183 um.
+The strip must stay at least 44.5 um high (see Strip), which the script
+checks.
 
 Partitions
 ----------
@@ -90,7 +92,7 @@ Every partition has its pins on its south edge, on M5, with the loop pins
 its own frame. The east column is mirrored, so all four groups of loop pins
 end up within 26 um of the vertical channel at the middle of the die. The
 south row faces the strip directly. The north row faces the horizontal
-channel, and its wires reach the strip over the south row on M7, about 85 um.
+channel, and its wires reach the strip over the south row on M7, about 71 um.
 At the specification's 65 ps for that leg the wire itself is cheap (85 um of
 M7 is about 1 kOhm and 13 fF, under 10 ps), and the rest pays for the buffers
 that drive it.
@@ -171,9 +173,9 @@ past it must use M6 over the macros or the band of rows above them. About
 logic around the choice. With a 39 um strip and M6 straps every 5.4 um,
 global routing of the first placed top at four tables left 4,462 gcell edges
 short of tracks, all of them at the macros and beside them. M6 straps every
-10.8 um brought that to 1,514, and a 44.55 um strip to none. This height is
-also the one that the specification's die of about 330 x 206 um at five
-tables leaves for the strip.
+10.8 um brought that to 1,514, and a 44.55 um strip to none, so 44.5 um is
+the strip's least height. With the shorter partitions the 1.6:1 die leaves
+74.52 um, and the strip's utilization falls to about 14%.
 
 Keep-outs
 ---------
@@ -192,7 +194,7 @@ partitions. Cells in the horizontal channel split the loop logic between the
 strip and the channel. In a placement with rows there, the worst loop path
 crossed between the strip and the channel four times, 85 um each, and the
 loop missed by 75 ps in flat timing. With the channels empty, the same
-partitions gave 72 ps of slack. The wires to the north row are 85 um of M7,
+partitions gave 72 ps of slack. The wires to the north row are about 71 um of M7,
 which the strip's buffers drive without repeaters.
 
 Taps are placed every 25 um in every row, so each cell is within the kit's
@@ -240,11 +242,11 @@ The core clock comes from the spine at the northeast corner, so ``clk`` and
 clock runs down on M7 over the east column to the strip. The clock pins of
 all four partitions are within 2 um of the vertical channel. The south row's
 stand at the top of the strip, right above the middle gap, and the north
-row's 86 um further up the channel. Since the channels have no rows, the
+row's 71 um further up the channel. Since the channels have no rows, the
 tree's buffers stand in the strip, and the tree reaches the north row's pins
 on M7 wires as long as those of the loop. Matched branches from the middle
 gap then hold the skew between partitions on the loop to the
-specification's 40 ps. The clock tree is a later stage than this floorplan.
+specification's 40 ps.
 
 Clock tree
 ----------
