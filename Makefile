@@ -56,7 +56,7 @@ ci-floorplan: $(BUILD)/bpu_part-base/7_place.odb
 # continuous integration: the README's test command
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 3
 CI_CONFIGS := $(foreach level,bpu_top bpu_part,$(addprefix $(level)-,$(REVISIONS)))
 

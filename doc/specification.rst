@@ -24,6 +24,13 @@ floorplan and clocking. What is visible at the ports and registers, with the
 outcome of every collision, is in the Erice-BPU interface specification. The
 reference model in the testbench follows both.
 
+RTL freeze
+----------
+
+The RTL of both revisions is frozen as it stands since commit ``fa711be``.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it names that reason.
+
 Levels and revisions
 --------------------
 
@@ -478,8 +485,10 @@ R7).
 Floorplan
 ---------
 
-First estimate, before RTL freeze. The final outline is set at RTL freeze
-from the measured final-revision area at 55% partition utilization.
+The final outline was set at RTL freeze from the measured final-revision
+area at 55% partition utilization (run record 006): partitions of
+160 x 61 um and a die of 330.264 x 206.55 um. The figures below were the
+first estimate.
 
 The die is a landscape 1.6:1 rectangle, about 330 x 206 um at T = 5 (302 x
 189 um at T = 4). Four partitions of about 160 x 76 um (146 x 70 um at T =

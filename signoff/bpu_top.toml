@@ -82,3 +82,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the registers are word-addressed, so the byte offset is ignored, and no writable field is wider than 16 bits"

@@ -74,8 +74,10 @@ proc new_buffer { master name x y } {
   return $inst
 }
 
+# A net that shares its name with its driver was read without parasitics by
+# the sign-off extraction, so clock nets take a suffix.
 proc new_clock_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
