@@ -63,3 +63,12 @@ estimates.
      - n/a
      - n/a
      - mutants 27 to 28 of 30; coverage 100%
+   * - 006
+     - bpu_part, final revision
+     - RTL freeze, outline
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 160 x 61 um partition at 56.1%; die 330.264 x 206.55 um
