@@ -122,5 +122,8 @@ check of the top's drop stands in yet.
      - 4 ps
      - 3 ps
 
-The own checks' figures were taken before the clock nets were renamed; the
-rename moves no cell or wire.
+The own checks ran again after the clock nets were renamed and the top was
+routed again, and gave the same figures. Every own check passes on both
+revisions: flat setup and hold at the slow and fast corners in both modes,
+the die's SLVT share (14.9% / 16.1%), utilization, channels, outline, pin
+edges, and clock insertion and skew.
