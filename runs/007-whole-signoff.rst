@@ -22,11 +22,11 @@ used ``-j 12``, the top runs ``-j 4`` side by side, all with ``--record``.
      - SIGNOFF PASS (27 passed)
      - none
    * - ``bpu_top-base``
-     - see below
-     - ``ir``
+     - not finished (``drc`` and ``mutants`` still running)
+     - ``ir``; 25 other checks passed
    * - ``bpu_top-final``
-     - see below
-     - ``ir``
+     - not finished (``drc`` and ``mutants`` still running)
+     - ``ir``; 25 other checks passed
 
 Partitions
 ----------
@@ -82,7 +82,16 @@ with their nets::
 
 The extraction also read those four nets without parasitics. The clock nets
 of the top's own tree now take a suffix, and the second runs pass every
-check that they reached but ``ir``::
+check that they reached but ``ir``. They had not reached the end of ``drc``
+(63 of 143 windows after 58 minutes at four cores) or of ``mutants`` when
+the session had to close, so neither top run has a verdict, and the
+``bpu_top-base`` rows of ``runs/signoff.csv`` are those of the first run,
+whose figures the rename does not move. The first run's ``drc`` had passed.
+The mutant draw of the top passes in CI on both revisions::
+
+    PASS  mutants      2 of 2 items passed   (CI, both revisions)
+
+and the ``ir`` check fails::
 
     FAIL  ir           0 of 2 items passed
           fail drop/VDD: 4.808 % (at most 1.5), 33.7 mV at u_part0 (79.974, 102.957)
@@ -105,10 +114,10 @@ check of the top's drop stands in yet.
      - final
    * - setup slack, slow corner (top's own paths)
      - +53.8 ps
-     - see the run's report
+     - passed; the run did not finish, so no figure was written
    * - hold slack, fast corner
      - +8.8 ps
-     - see the run's report
+     - passed; no figure written
    * - flat setup through the hierarchy, slow corner
      - +51.6 ps
      - +18.1 ps

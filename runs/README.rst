@@ -72,3 +72,12 @@ estimates.
      - n/a
      - n/a
      - 160 x 61 um partition at 56.1%; die 330.264 x 206.55 um
+   * - 007
+     - both levels and revisions, whole sign-off
+     - GDS, sign-off
+     - part +13.95 / +10.69; top +53.8 (base); flat +51.6 / +18.1
+     - 0
+     - part +4.81 / +4.79; flat +5.5 / +3.4
+     - 0
+     - 0
+     - die 68,216; partitions PASS; top ir open

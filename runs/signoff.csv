@@ -1,0 +1,48 @@
+name,figure,value
+bpu_part-base,bench_blocks_per_kcycle,1000
+bpu_part-base,bench_workload_end_ns,2052.1
+bpu_part-base,bench_workload_start_ns,876.1
+bpu_part-base,cell_area_um2,1585.05
+bpu_part-base,core_area_um2,9436.76
+bpu_part-base,die_area_um2,9760
+bpu_part-base,excepted_endpoints,2664
+bpu_part-base,exceptions,3
+bpu_part-base,hold_slack_ns,0.00481
+bpu_part-base,max_delays_ns,11.176
+bpu_part-base,period_ns,1.176
+bpu_part-base,power_mw,76.3534
+bpu_part-base,setup_slack_ns,0.013951
+bpu_part-base,synth_cells,8936
+bpu_part-base,timed_endpoints,10988
+bpu_part-base,wire_length_um,96400.2
+bpu_part-final,bench_blocks_per_kcycle,1000
+bpu_part-final,bench_workload_end_ns,2052.1
+bpu_part-final,bench_workload_start_ns,876.1
+bpu_part-final,cell_area_um2,1946.66
+bpu_part-final,core_area_um2,9436.76
+bpu_part-final,die_area_um2,9760
+bpu_part-final,excepted_endpoints,2692
+bpu_part-final,exceptions,3
+bpu_part-final,hold_slack_ns,0.004786
+bpu_part-final,max_delays_ns,11.176
+bpu_part-final,period_ns,1.176
+bpu_part-final,power_mw,76.9182
+bpu_part-final,setup_slack_ns,0.010694
+bpu_part-final,synth_cells,10957
+bpu_part-final,timed_endpoints,13067
+bpu_part-final,wire_length_um,111411
+bpu_top-base,bench_blocks_per_kcycle,1000
+bpu_top-base,bench_workload_end_ns,2052.1
+bpu_top-base,bench_workload_start_ns,876.1
+bpu_top-base,cell_area_um2,3394.73
+bpu_top-base,core_area_um2,24432.9
+bpu_top-base,die_area_um2,68216
+bpu_top-base,excepted_endpoints,1044
+bpu_top-base,exceptions,7
+bpu_top-base,hold_slack_ns,0.00883
+bpu_top-base,max_delays_ns,28.352
+bpu_top-base,period_ns,1.176
+bpu_top-base,setup_slack_ns,0.053823
+bpu_top-base,synth_cells,16645
+bpu_top-base,timed_endpoints,14580
+bpu_top-base,wire_length_um,281982
