@@ -378,8 +378,8 @@ stage therefore closes M5 over every register file's pin column, so that
 each pin is reached along M4, and detailed routing ends with no marker.
 
 The clock and reset pins stand 6 um from the east corner, between two M7
-supply straps. At 4 um the clock pin touched the strap at 326 um and the
-router found no access to either pin.
+supply straps. With the first strap pitch of 10.8 um, at 4 um the clock pin
+touched the strap at 326 um and the router found no access to either pin.
 
 Power grid
 ----------
@@ -401,7 +401,12 @@ Power grid
      - vertical
      - 0.12
      - 5.4
-     - strip, over the register files too
+     - strip
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - over the register files
    * - M6
      - horizontal
      - 0.288
@@ -410,19 +415,26 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - the whole die, top supply pins
 
 The M7 straps run from the south to the north edge over the partitions and
 are the top's supply pins. Where they cross a partition's M6 supply pins
 they drop vias onto them, so each partition is fed from above along its
-whole width. The register files' M4 supply pins get vias from the M5 straps
-that cross them. M6 straps are only needed to join M5 to M7, so they stand
+whole width. The straps stand every 5.4 um. The partitions lie 170.264 um
+apart, which is no whole number of pitches, so the R0 and the mirrored
+copies meet the straps at different points. The offset of 1.056 um gave the
+lowest worst drop of the four: a stripe's ends lie 0.7 to 5.2 um from the
+nearest via array.
+The register files' M4 supply pins get vias from M5 straps every 2.16 um, as
+in the partition, which join the M6 straps. M6 straps are only needed to join M5 to M7, so they stand
 twice as far apart as M5 to leave M6 to the wires over the macros. The vias
 between M6 and M7 use a cut pitch of 0.08 um in both directions, because the
 default via arrays there break the cut spacing rule.
 
 The specification shares the 3% static drop between the levels, 1.5% inside
-a partition and 1.5% at the top. The top's share covers the M7 straps and
-the strip's own grid. The partitions' current flows down the M7 straps over
-at most 207 um.
+a partition and 1.5% at the top. Sign-off feeds the top at its M7 pins, so
+the top's share covers the strip's own grid and the partitions' M6 stripes
+between the via arrays. How each is measured, and why the partitions' share
+is taken by a check of our own, is in the Erice-BPU checks beyond sign-off,
+section Partition pin drop.

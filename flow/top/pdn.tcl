@@ -27,7 +27,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 # register files
 define_pdn_grid -name macros -macro -cells $register_files -voltage_domains CORE \
   -orient {R0 MY} -halo $macro_grid_halo
+add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # partitions
 define_pdn_grid -name partitions -macro -cells {bpu_part} -voltage_domains CORE \

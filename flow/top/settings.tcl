@@ -50,9 +50,19 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
+# M7 straps every 5.4 um, so that a partition's M6 supply stripes reach a via
+# array at least every 5.4 um. The offset gave the lowest worst drop over the
+# R0 and the mirrored copies, which meet the straps differently. At a 10.8 um
+# pitch the drop from the straps to the partitions' pins was 0.40%, and the
+# register files in the strip dropped 1.43%, close to the top's 1.5%.
+set strap_m7 {-width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.056}
 set m7_cut_pitch {0.08 0.08}
 set macro_grid_halo {1.0 1.0 1.0 1.0}
+
+# Straps over the register files, as in the partition. With the strip's own
+# M5 pitch alone a register file drew its 4.7 mW through one or two straps
+# and dropped 14 mV at the slow point of its supply stripes.
+set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9}
 
 # placement
 set place_density 0.55
