@@ -112,7 +112,7 @@ help:
 	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-eqcheck-REV part-image-REV"
 	@echo "top: top-synth-REV"
 	@echo "back end: part-cts-REV part-route-REV part-gds-REV top-cts-REV top-route-REV top-gds-REV"
-	@echo "own checks: check-flat-REV check-scan-REV check-xprop-REV check-targets-REV checks-REV check-faults"
+	@echo "own checks: check-flat-REV check-scan-REV check-xprop-REV check-targets-REV check-ir-REV checks-REV check-faults"
 	@echo "sign-off: signoff signoff-REV"
 	@echo "checks: ci ci-function ci-flow ci-eqcheck ci-floorplan ci-early"
 	@echo "REV is one of: $(REVISIONS)"

@@ -5,8 +5,10 @@ The sign-off command judges each level on its own. The top is timed with the
 partitions as Liberty views, so no path inside a partition is timed there,
 and its clock figures count only the top's own registers. It does not trace
 scan chains, and it measures neither the start from unknown state nor the
-floorplan targets of the whole die. We cover these with four checks of our
-own. Each reads what the flows left in ``build/`` and rebuilds nothing.
+floorplan targets of the whole die. Its static drop at the top takes each
+partition's whole current at one point of every supply pin, which no grid
+over the partition can reflect (see Partition pin drop). We cover these with
+five checks of our own. Each reads what the flows left in ``build/`` and rebuilds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,13 @@ own. Each reads what the flows left in ``build/`` and rebuilds nothing.
      - ``scripts/check_targets.tcl``
      - SLVT share, utilization, channels, outline, pin edges, clock
        insertion and skew
+   * - partition pin drop
+     - ``check-ir-REV``
+     - ``scripts/partition_pin_drop.py``
+     - static drop from the top's M7 straps to the partitions' M6 supply
+       pins, and with the partition's own drop added
 
-REV is ``base`` or ``final``. ``checks-REV`` runs all four and goes on past
+REV is ``base`` or ``final``. ``checks-REV`` runs all five and goes on past
 a failure. ``check-faults`` plants a fault for each check in scratch copies
 under ``build/work/checks/faults`` and passes only when every check fails on
 its fault with the item that the fault broke. The command lines are in
@@ -187,6 +194,40 @@ placement stay with ``scripts/check_floorplan.tcl``. The routing layers of
 both levels are judged by sign-off's routing check (``top_layer`` of each
 configuration), so no item here repeats them.
 
+Partition pin drop
+------------------
+
+The sign-off command's drop analysis at the top places each partition's
+whole current at the partition's centre line on each of its M6 supply
+stripes. From there it must run along 0.288 um of M6 to the nearest M7 via
+array, so the figure follows where the centre line falls between the straps:
+on ``u_part1`` and ``u_part3`` a VSS strap lies 0.11 um from it and the drop
+is 6.8 mV, on ``u_part0`` and ``u_part2`` the nearest one is 2.4 um away and
+the drop is 48.9 mV, for the same grid and current. Inside the partition the
+current reaches the M6 stripes from its own M5 straps all along their length.
+
+``scripts/partition_pin_drop.py`` takes that view. It reads the partition's
+M6 supply stripes from its LEF, places them by each copy's position and
+orientation in the top's DEF, and finds the M6-M7 via arrays of the top's
+grid on each stripe. Each stripe carries an equal share of the partition's
+current, spread evenly along it in 0.5 um steps, and the via arrays connect
+it to the M7 straps, which are ideal sources as in sign-off. M6 takes the
+platform's resistance per um of a minimum-width wire scaled to the stripe's
+width, and each array the platform's resistance per cut over its cuts. The
+partition's power and its own drop from its pins to its cells come from its
+last whole sign-off run, at 0.7 V. The specification allows 3% per rail and
+shares it out as 1.5% inside a partition and 1.5% at the top, so two items
+are judged:
+
+* ``partition_pin_drop_pct``, the worst drop at the pins, which is the top's
+  share, at most 1.5%;
+* ``partition_cell_drop_pct``, that share plus the partition's own drop, at
+  most 3%. It bounds the drop at the partition's cells from above, since the
+  two worst points need not coincide.
+
+The top's own cells and register files stay with the sign-off command's
+figures, which place their loads where they are.
+
 How each check fails
 --------------------
 
@@ -209,6 +250,10 @@ How each check fails
    * - four-state start
      - R4: table lookups not held off during the clearing walk
      - ``xprop``: ``match_hit`` unknown from F + 2
+   * - partition pin drop
+     - each partition drawing ten times its power, in a copy of its
+       sign-off report
+     - ``partition_pin_drop_pct`` on the base revision
    * - targets
      - every RVT cell swapped for its SLVT twin, one request pin moved east,
        ``u_part1`` moved 5 um east, the die 20 um taller, the base
