@@ -133,6 +133,15 @@ else \
 fi > $(2)/results.txt
 endef
 
+# Drop from the top's straps to the partitions' pins, revision $(1), into $(2).
+# The partition's power and own drop come from its last whole sign-off run,
+# or from report $(3) in its place.
+check_ir = $(call need,$(call check_def,bpu_top,$(1)) $(call check_part_lef,$(1)) $(3)) \
+  python3 scripts/partition_pin_drop.py --def $(call check_def,bpu_top,$(1)) --lef $(call check_part_lef,$(1)) \
+    --report $(3) --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    --name bpu_top-$(1) --results $(2) > $(2:.txt=.log) 2>&1 || { tail -5 $(2:.txt=.log); exit 1; }
+part_report = $(BUILD)/signoff/bpu_part-$(1)/report.json
+
 # Targets of level $(2), revision $(1), into $(3), with the clock figures $(4)
 check_targets = $(call check_pnr,$(3:.results.txt=.log),scripts/check_targets.tcl,LEVEL=$(2) \
   CHECK_NAME=$(2)-$(1) REVISION=$(1) DEF_FILE=$(call check_def,$(2),$(1)) \
@@ -146,7 +155,7 @@ FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_session,$(1),$(corner),$(mode)))))
 $(foreach level,bpu_part bpu_top,$(eval $(call scan_netlist,$(1),$(level))))
 
-.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) checks-$(1)
+.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) check-ir-$(1) checks-$(1)
 check-flat-$(1): $$(FLAT_$(1))
 	@$$(call check_verdict,$$^)
 
@@ -166,10 +175,15 @@ check-targets-$(1): $(CHECKS_DIR)/$(1)/flat/slow_func.results.txt
 	$$(call check_targets,$(1),bpu_top,$$(CHECK_$(1))/targets/bpu_top.results.txt,$$(abspath $$(CHECK_$(1)))/flat/slow_func.clock.txt)
 	@$$(call check_verdict,$$(CHECK_$(1))/targets/bpu_part.results.txt $$(CHECK_$(1))/targets/bpu_top.results.txt)
 
+check-ir-$(1):
+	mkdir -p $$(CHECK_$(1))/ir
+	$$(call check_ir,$(1),$$(CHECK_$(1))/ir/results.txt,$$(call part_report,$(1)))
+	@$$(call check_verdict,$$(CHECK_$(1))/ir/results.txt)
+
 # every check, each one run to its end whatever the others gave
 checks-$(1):
 	status=0; \
-	for check in flat scan xprop targets; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
+	for check in flat scan xprop targets ir; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
 	exit $$$$status
 endef
 
@@ -181,8 +195,17 @@ $(foreach revision,$(REVISIONS),$(eval $(call check_rules,$(revision))))
 FAULTS = $(CHECKS_DIR)/faults
 expect_fail = grep -q "^FAIL $(2)" $(1) || { echo "NOT CAUGHT: $(2) ($(1))"; exit 1; }; echo "fails as it must: $(2)"
 
-.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets
-check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets
+.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-ir
+check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-ir
+
+# Each partition drawing ten times its power
+check-faults-ir:
+	rm -rf $(FAULTS)/ir && mkdir -p $(FAULTS)/ir
+	$(call need,$(call part_report,base))
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 10; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(call part_report,base) $(FAULTS)/ir/report.json
+	$(call check_ir,base,$(FAULTS)/ir/results.txt,$(FAULTS)/ir/report.json)
+	@$(call expect_fail,$(FAULTS)/ir/results.txt,bpu_top-base.partition_pin_drop_pct)
 
 # The core clock cut from 1176 to 900 ps
 check-faults-flat:
