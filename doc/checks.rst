@@ -126,10 +126,12 @@ rules. It checks that:
 
 * ``pred_valid``, ``upd_ready`` and ``fl_ready`` are known from the first
   edge, and ``cfg_ack`` from the first ``cfg_clk`` edge;
-* no prediction comes before cycle F + 3, the request of cycle F gives one,
-  and every ``pred_*`` field is known whenever ``pred_valid`` is high;
-* ``upd_ready`` and ``fl_ready`` stay low until cycle F + 128 and are high in
-  it;
+* no prediction comes before cycle F' + 3, the request of cycle F' gives
+  one, and every ``pred_*`` field is known whenever ``pred_valid`` is high.
+  F' is the first served cycle as RTL simulation shows it, one cycle before
+  the interface specification's F;
+* ``upd_ready`` and ``fl_ready`` stay low until cycle F' + 128 and are high
+  in it;
 * every partition's ``match_hit``, ``prov_hit``, ``alt_hit`` and ``s2_end``
   are known in every cycle from F on, and the details of each hit are known
   where it is set;

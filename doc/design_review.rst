@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below is a case that fails in the plan as first written, with the
 fix that the specification now carries and the test or run that covers it.
 Findings R12 to R15 came up later, while the specification and the RTL were
-written, and were checked the same way.
+written, and were checked the same way. Findings R16 to R20 come from a
+second review of the plan; each case was then run as a directed test on the
+design as it stood, and the last column says what the run showed.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,92 @@ written, and were checked the same way.
        restore undoes its shift.
      - Testbench runs ``test=random``, flushes with the thread's request in
        S2.
+   * - R16
+     - Thread 0 has blocks 0 to 31 in flight and a flush names block 5. If
+       the ID count simply goes on, the next block takes ID 0 with seven
+       blocks in flight and overwrites the checkpoint and metadata of live
+       block 0; a later update or flush of block 0 then trains or restores
+       from the wrong row.
+     - serious
+     - The top gives out the IDs; after a flush the thread's next ID is
+       ``fl_id`` + 1, a request that is not served takes none, and the
+       in-flight span ends at ``fl_id``. The specification already said so;
+       the interface specification now spells out the dead IDs.
+     - Testbench test ``ids`` (in run ``test=directed,ids,duplicates``): 32
+       blocks in flight, a flush of the fifth oldest beside a squashed
+       request, a refill of 27, every ID checked, then allocations from the
+       kept blocks' rows and flushes back to them. Passed on both revisions
+       with no design change.
+   * - R17
+     - ``rst_n`` rises just before an edge. RTL simulation serves the first
+       request in cycle N, but the synchroniser may take the release one edge
+       later; the request in N is then ignored without notice, and a fetch
+       side waiting for its prediction hangs.
+     - serious
+     - The interface specification counts the first request cycle F from the
+       first edge after the release, over both outcomes, and makes it a
+       rule for the fetch side; the core may be ready a cycle earlier.
+     - Testbench test ``reset_phase`` (in run ``test=core_reset,reset_phase``):
+       releases at five phases of the period, each also moved past edge E,
+       the request of cycle F served in every case and one in F-1 only when E
+       took the release. A contract check fails any request before F in every
+       run. Passed with no design change.
+   * - R18
+     - In the final revision an update writes set 20, slot 1 (tag 0xABC,
+       counter 6, useful 1) and an aging step then clears set 20's useful
+       bits, both still held for forwarding when a read of set 20 comes.
+       Forwarding the update's whole entry gives useful 1; an aging write
+       with no tag gives a false tag and counter. The read must see 0xABC,
+       6, 0.
+     - serious (final)
+     - Already built so (R13): an aging write is held with an empty slot
+       mask and a flag and replaces only the useful bits, the newer write
+       first. The specification now states the order.
+     - Testbench test ``aging_forward`` (in run ``test=aging,aging_forward``)
+       on both revisions: update and aging of one set in both orders, met by
+       reads three to six cycles after the step, and the useful bit that a
+       later update writes back. Passed with no design change.
+   * - R19
+     - Two blocks of one branch miss before either updates; the first
+       records way 0 as its candidate, the second, after way 0 became
+       useful, way 1. Both allocate, and the set holds the tag in both ways.
+       A one-hot way select would merge the counters, and the provider way
+       would be undefined.
+     - minor
+     - Already built so: way 0 wins for direction, counter, useful bit and
+       provider way, in the RTL and the model. The interface specification
+       now lists the case.
+     - Testbench test ``duplicates`` (in run ``test=directed,ids,duplicates``):
+       the case built through the ports, with counters 3 and 4 in the two
+       ways and then 4 and 3. Passed with no design change.
+   * - R20
+     - Only the core is reset while ``cfg_ack`` is high. The acknowledge was
+       masked by an asynchronous copy of the core reset after its last
+       register, so ``cfg_ack`` fell at any time within the ``cfg_clk``
+       period, possibly inside the requester's setup window, and the
+       requester could end the access but keep old read data.
+     - serious
+     - The masked acknowledge passes one more ``cfg_clk`` register, so
+       ``cfg_ack`` changes only at ``cfg_clk`` edges, falls at the first
+       one after the core reset asserts, and cannot rise during the reset.
+       Held up by that register, an acknowledge then met read data that the
+       core reset had reloaded, because the holding register's gate enable
+       included the reset. The reset is out of that enable now; the register
+       has no reset to take.
+     - Testbench run ``test=registers``: a core reset in each handshake
+       phase, at five points of the ``cfg_clk`` period, with ``cfg_ack``
+       checked to change only at ``cfg_clk`` edges and the data under it.
+       Failed on the design as it stood (``cfg_ack`` falling 2.6 ns after an
+       edge), then on the reloaded data; passes after both fixes.
+   * - R21
+     - A core reset pulse shorter than about 4 ns meets an acknowledge that
+       is high, with the request still high. The ``clk`` side leaves reset
+       and serves the held request again before the first ``cfg_clk`` edge
+       drops the acknowledge. The requester, which sees the acknowledge at
+       that edge, takes the new read's data and starts its next access, and
+       the repeated access's acknowledge can then answer it.
+     - minor
+     - Open. The interface specification should set a least width for
+       ``rst_n`` (one ``cfg_clk`` period covers it); until then the case is
+       listed as a weakness.
+     - Found by reasoning on R20's fix; no test yet.

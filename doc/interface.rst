@@ -162,18 +162,25 @@ Top ports
      - chain outputs, in the same order
 
 All inputs are sampled at the rising edge of their clock and every output
-leaves a register, except ``cfg_ack``, which is the acknowledge register
-masked by the core-reset copy in the ``cfg_clk`` domain. The top has no path
-from an input to an output that does not pass a register.
+leaves a register, so each output changes only at a rising edge of its own
+clock, also when a reset asserts. The top has no path from an input to an
+output that does not pass a register.
 
 Request and prediction
 ----------------------
 
 A request presented in cycle t that is served produces ``pred_valid`` in
-cycle t+3, with the block ID, the directions and the end slot. Block IDs are
-given out per thread in order: the sequence is 0 after a core reset and
-counts up by one for every prediction of that thread, wrapping at 32. After a
-flush of block ``fl_id`` the thread's next ID is ``fl_id`` + 1.
+cycle t+3, with the block ID, the directions and the end slot. The top
+gives out the block IDs, and the fetch side takes each block's ID from
+``pred_id``. IDs are given out per thread in order: the sequence is 0 after a
+core reset and counts up by one for every prediction of that thread,
+wrapping at 32. A request that is not served or is squashed takes no ID.
+After a flush of block ``fl_id`` the thread's next ID is ``fl_id`` + 1,
+whatever IDs were given out after it: the blocks after ``fl_id`` are dead,
+and their IDs are given out again. A block that keeps its ID across the flush
+(``fl_id`` and those before it) keeps its checkpoint and metadata rows until
+its ID is given out again, which the in-flight rule below puts after its
+last update or flush.
 
 A request is not served, and gives no prediction, when
 
@@ -204,7 +211,12 @@ assertion:
   the last update or flush that names the block. Because IDs are given out in
   order, the span from the oldest block still in flight to the newest one may
   hold at most 32 IDs, so that no ID is given out again while its earlier
-  block is in flight.
+  block is in flight. After a flush the span ends at ``fl_id``, so with 32
+  blocks in flight and a flush of the fifth oldest, 27 new blocks may follow
+  before the oldest has retired.
+* No request before cycle F of the core reset that it follows, counted from
+  the release as given under Resets, is served; the first request may be
+  presented in cycle F whichever edge takes the release.
 * No request of a flushed thread in the three cycles after the flush is
   accepted.
 
@@ -265,7 +277,16 @@ Collisions
      - The request is squashed.
    * - aging step and update
      - The aging step takes an update slot; ``upd_ready`` is low in that
-       cycle.
+       cycle. Their writes never land at one edge, and land in that order.
+   * - aging step and update writing one set, met by a read (final revision)
+     - The read sees both in landing order: an update that landed first
+       gives its tag and counter, and the aging step clears the useful bit;
+       an update that landed second gives its whole entry.
+   * - both ways of a table hold a slot's tag
+     - Possible when two blocks of one branch miss before either updates and
+       allocate into different ways. Way 0 wins for the direction, counter,
+       useful bit and the provider way recorded in the metadata; way 1 is
+       not read for that slot until its tag changes.
    * - update or flush offered during the clearing walk
      - Not accepted until the walk ends.
 
@@ -274,17 +295,30 @@ Resets
 
 Core reset (``rst_n``)
   Asserts asynchronously and releases through a two-flop synchroniser. Let
-  cycle F be the third cycle whose ending edge samples ``rst_n`` high. The
-  request presented in cycle F is the first one served. The clearing walk
-  runs in cycles F to F+127. Requests presented in cycles F to F+126 see no
-  tagged hit and read every base counter as 01; from F+127 on they see the
-  cleared tables. ``upd_ready`` and ``fl_ready`` are first high in cycle
-  F+128. From the first rising edge after ``rst_n`` falls until cycle F,
-  ``pred_valid``, ``upd_ready`` and ``fl_ready`` are low and no request is
-  served. A transfer at that first edge is lost. A core
-  reset clears histories, folds, shift totals, block IDs, all registers of
-  the register map and the pipelines, and stops any register access in
-  progress without an acknowledge.
+  edge E be the first rising ``clk`` edge after ``rst_n`` rises. The
+  synchroniser takes the release at edge E, or, when ``rst_n`` rises within
+  the recovery window of edge E, at edge E+1; which one it is cannot be seen
+  from outside, and RTL simulation always shows edge E. Let cycle F be the
+  third cycle that ends at or after edge E+1, that is the cycle ending with
+  edge E+3. The fetch side presents its first request no earlier than cycle
+  F; that request is served whichever edge took the release. When edge E
+  took it, the core is ready one cycle early, in F-1, and the other figures
+  below come one cycle earlier too; the fetch side must not rely on that
+  cycle. Let F' be F-1 when edge E took the release and F otherwise. The
+  clearing walk runs in cycles F' to F'+127. Requests presented in cycles F'
+  to F'+126 see no tagged hit and read every base counter as 01; from F'+127
+  on they see the cleared tables. ``upd_ready`` and ``fl_ready`` are first
+  high in cycle F'+128; the branch unit waits for them. From the first rising
+  edge after ``rst_n`` falls until cycle F', ``pred_valid``, ``upd_ready``
+  and ``fl_ready`` are low and no request is served. A transfer at that
+  first edge is lost. A core reset clears histories, folds, shift totals,
+  block IDs, all registers of the register map and the pipelines, and stops
+  any register access in progress without an acknowledge: ``cfg_ack`` is low
+  from the first ``cfg_clk`` edge after ``rst_n`` falls (the second, when
+  ``rst_n`` falls within the setup window of the first) until the core is
+  out of reset and a new access has completed. It changes only at ``cfg_clk``
+  edges, so a requester that samples it on ``cfg_clk`` never sees it change
+  inside its setup window.
 
 Register port reset (``cfg_rst_n``)
   Returns the ``cfg_clk`` side of the handshake to idle: ``cfg_ack`` low
@@ -303,7 +337,9 @@ read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. ``cfg_ack`` is low
 while the core is in reset; a request held high across a core reset is served
 once the core is out of reset, with the data of the registers after the
 reset. A write performed by the core just before a core reset may be
-performed again after it.
+performed again after it. An acknowledge that the requester sees high is
+held for at least one whole ``cfg_clk`` cycle, with ``cfg_rdata`` stable
+under it.
 
 .. list-table:: Register map (32-bit, in the ``clk`` domain)
    :header-rows: 1

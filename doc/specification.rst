@@ -29,7 +29,10 @@ RTL freeze
 
 The RTL of both revisions is frozen as it stands since commit ``fa711be``.
 From there on an RTL change needs a reason from a report, a review or a
-failing test, and the commit that makes it names that reason.
+failing test, and the commit that makes it names that reason. Since the
+freeze, the register port's acknowledge has gained a ``cfg_clk`` register
+and its read-data gate has lost the core reset (review finding R20, after a
+failing test). Only the top changed; the partition is as frozen.
 
 Levels and revisions
 --------------------
@@ -437,7 +440,11 @@ mask, written entries), which are the writes that land at the edges ending
 the read's S1 and S2. In S1 the read index is compared with them, and in S2
 the whole 16-bit entry of every slot that a pending write covers (tag,
 counter and useful bit) replaces the macro's stale data ahead of the tag
-compare. An aging write covers only the useful bits. A prediction then sees
+compare. An aging write is held like an update, with an empty slot mask and
+a flag, and covers only the useful bits of every slot of its set: an older
+held update of that set still gives its tag and counter while the useful bit
+reads 0, and a newer one gives its whole entry. An aging step and an update
+never land at one edge (the step takes an update slot). A prediction then sees
 the tables exactly as they stand after its S2, which the model and the
 interface specification describe as ordinary write-then-read order. The
 feature adds about 8% to the partition's logic, one mux level on the loop,
@@ -455,8 +462,10 @@ acknowledge is synchronised back. The read-data holding register has no
 reset, so data under an acknowledge never change. ``cfg_ack`` is masked in
 the ``cfg_clk`` domain by a copy of the core reset that asserts at once and
 releases through a synchroniser, so no access completes while the core is in
-reset (review finding R5). The register map is in the interface
-specification.
+reset (review finding R5). The masked acknowledge passes one more ``cfg_clk``
+register before it leaves, so ``cfg_ack`` changes only at a ``cfg_clk`` edge,
+also when the core reset asserts in the middle of an access (review finding
+R20). The register map is in the interface specification.
 
 Clocks, resets and test
 -----------------------
@@ -467,7 +476,10 @@ balanced against the partitions' own insertion. Macro clock pins hang on the
 register tree, not on a separate macro tree.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchroniser. Every other core flop uses the synchronised reset
+synchroniser. Because the release may be taken one edge later than RTL
+simulation shows, the interface specification gives the first cycle in which
+the fetch side may present a request over both outcomes (review finding
+R17). Every other core flop uses the synchronised reset
 synchronously, because ASAP7's scan flops have no asynchronous reset. The
 partitions get the synchronised reset as an ordinary input. ``cfg_rst_n``
 does the same for the register port's ``cfg_clk`` flops.

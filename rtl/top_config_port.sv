@@ -2,8 +2,10 @@
 // the access is performed once with the address and data that the requester
 // holds stable, and the acknowledge is synchronised back into cfg_clk. There it
 // is masked by a copy of the core reset, so no access completes while the core
-// is in reset, and the read data come straight from the clk-domain holding
-// register, which is loaded only before the acknowledge rises.
+// is in reset, and registered once more, so that cfg_ack changes only at a
+// cfg_clk edge, also when the core reset asserts. The read data come straight
+// from the clk-domain holding register, which is loaded only before the
+// acknowledge rises.
 module top_config_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +28,7 @@ module top_config_port (
   logic core_running;
   logic acknowledge_rst_n;
   logic acknowledge_seen;
+  logic acknowledge;
 
   // clk side
   sync_2ff u_request_sync (
@@ -47,9 +50,12 @@ module top_config_port (
     end
   end
 
+  // The holding register has no reset to take, so the core reset stays out
+  // of this enable. Loaded in reset, it would change under an acknowledge
+  // that the cfg_clk side has not yet dropped.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      ((access && !cfg_write) || !rst_n),
+    .enable      (access && !cfg_write),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -83,6 +89,13 @@ module top_config_port (
     .sync_out (acknowledge_seen)
   );
 
-  assign cfg_ack = acknowledge_seen && core_running;
+  // The mask asserts at once, but only this register's D sees it, so cfg_ack
+  // falls at the first cfg_clk edge after the core reset asserts and cannot
+  // rise again until the reset has been released and a new access completes.
+  always_ff @(posedge cfg_clk) begin
+    acknowledge <= acknowledge_seen && core_running && port_rst_n;
+  end
+
+  assign cfg_ack = acknowledge;
 
 endmodule
