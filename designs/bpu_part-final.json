@@ -57,12 +57,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3 +enables=1",
-      "+test=core_reset",
+      "+test=core_reset,reset_phase",
       "+test=cfg_reset",
       "+test=registers",
       "+test=drops",
-      "+test=directed",
-      "+test=aging",
+      "+test=directed,ids,duplicates",
+      "+test=aging,aging_forward",
       "+test=tables",
       "+test=aging_flush"
     ],

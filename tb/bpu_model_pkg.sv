@@ -231,9 +231,10 @@ package bpu_model_pkg;
     block_record metadata [64];
     block_record in_flight [$];
 
-    // reset and walk
+    // reset and walk: F' when the core is ready, F when the fetch side may start
     bit in_reset;
     longint first_cycle;
+    longint fetch_cycle;
 
     // request and flush history
     longint served_cycle;
@@ -307,6 +308,7 @@ package bpu_model_pkg;
     function void core_reset();
       in_reset = 1'b1;
       first_cycle = 64'h7fff_ffff_ffff_0000;
+      fetch_cycle = 64'h7fff_ffff_ffff_0000;
       for (int t = 0; t < 2; t++) begin
         history[t] = '0;
         shift_total[t] = '0;
@@ -348,10 +350,12 @@ package bpu_model_pkg;
       late_amounts.delete();
     endfunction
 
-    // rst_n seen high at the edge ending cycle release_cycle
-    function void core_release(longint release_cycle);
+    // rst_n risen before the edge ending cycle release_cycle (edge E), and
+    // taken by the synchroniser at E or, when late, at E+1
+    function void core_release(longint release_cycle, bit late = 1'b0);
       in_reset = 1'b0;
-      first_cycle = release_cycle + 2;
+      first_cycle = release_cycle + 2 + late;
+      fetch_cycle = release_cycle + 3;
     endfunction
 
     function bit walking(longint cycle);

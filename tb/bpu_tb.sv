@@ -143,6 +143,7 @@ module bpu_tb;
 
   // run settings
   string test_name;
+  string tests [$];
   longint seed;
   string inject;
   int enable_phases;
@@ -216,11 +217,30 @@ module bpu_tb;
   bit job_aborted;
   bit job_checked;
   longint job_first_cycle;
+  real job_first_time;
   longint job_ack_cycle;
   int job_timer;
   int reset_phase_seen [4];
+  int ack_reset_quarters [4];
   bit cfg_reset_seen;
   int cfg_reset_pulses;
+
+  // core reset against cfg_clk: cfg_ack may change up to AckDelay after a
+  // rising edge, and a fall of rst_n within CfgSetup before an edge may be
+  // taken one edge later
+  localparam real AckDelay = 1.0;
+  localparam real CfgSetup = 0.3;
+  real cfg_rise_time;
+  real cfg_fall_time;
+  real rst_n_fall_time;
+  longint rst_n_fall_cycle;
+  bit core_reset_at_cfg_edge;
+  bit reset_deferred;
+
+  // a release placed at a phase of the clk period, seen by the model in
+  // release_cycle_planned
+  longint release_cycle_planned;
+  bit release_late;
 
   // The bench's procedures live in a class, so that each is compiled once
   // rather than copied into every caller.
@@ -374,6 +394,9 @@ module bpu_tb;
             fail($sformatf("contract: thread %0d presented %0d cycles after its flush", inputs.request_thread,
                            cycle - thread_flush_cycle[inputs.request_thread]));
           end
+          if (cycle < model.fetch_cycle) begin
+            fail($sformatf("contract: request in cycle %0d, before cycle F (%0d) of the core reset", cycle, model.fetch_cycle));
+          end
         end
         if (inputs.update_valid) begin
           contract_checks++;
@@ -490,6 +513,10 @@ module bpu_tb;
         release_pending = 1'b0;
         model.core_release(cycle);
       end
+      if (cycle == release_cycle_planned) begin
+        model.core_release(cycle, release_late);
+        release_cycle_planned = -1;
+      end
       if (cycle > cycle_limit) begin
         fail($sformatf("cycle limit %0d reached", cycle_limit));
         finish_run();
@@ -499,9 +526,21 @@ module bpu_tb;
       expected = model.expected_prediction(cycle);
       check_outputs(expected);
 
+      // A reset that fell after the last rising edge takes effect at the
+      // coming one, so this cycle's outputs were still those of a running core.
+      if (reset_deferred) begin
+        reset_deferred = 1'b0;
+        enter_core_reset();
+        expected = null;
+      end
+
       // inputs of the cycle
       if (traffic_attached) begin
         traffic.next_inputs(cycle, inputs);
+        // The fetch side starts in cycle F even when the core is ready in F-1.
+        if (inject != "early" && !model.in_reset && cycle >= model.first_cycle && cycle < model.fetch_cycle) begin
+          inputs.request_valid = 1'b0;
+        end
       end
       if (background_reads > 0 && !job_busy && random.chance(background_reads)) begin
         post_access(1'b0, random_address(), 32'h0);
@@ -619,9 +658,54 @@ module bpu_tb;
       // edge that first sees the reset is known.
       tick(idle_inputs());
       #(clk_period * fraction);
+      assert_core_reset();
+      enter_core_reset();
+      release_core(hold);
+    endtask
+
+    // Asserts rst_n `offset` ns after a rising cfg_clk edge, wherever that
+    // falls in the clk period, and releases it after `hold` cycles.
+    task core_reset_at(int hold, real offset);
+      real target;
+      real remaining;
+      target = cfg_rise_time + offset;
+      while (target < $realtime + clk_period) begin
+        target += cfg_period;
+      end
+      while (target - $realtime >= clk_period) begin
+        tick(idle_inputs());
+      end
+      // keep clear of the rising clk edge half a period after this tick
+      remaining = target - $realtime;
+      if (remaining > clk_period * 0.47 && remaining < clk_period * 0.53) begin
+        remaining = clk_period * 0.53;
+      end
+      #(remaining);
+      assert_core_reset();
+      if (remaining > clk_period * 0.5) begin
+        reset_deferred = 1'b1;
+      end else begin
+        enter_core_reset();
+      end
+      release_core(hold);
+    endtask
+
+    task assert_core_reset();
+      real since_edge;
+      since_edge = $realtime - cfg_rise_time;
       reset_phase_seen[{cfg_req === 1'b1, cfg_ack === 1'b1}]++;
+      if (cfg_ack === 1'b1) begin
+        ack_reset_quarters[int'(since_edge * 4.0 / cfg_period) % 4]++;
+      end
       rst_n = 1'b0;
       -> drive_pins;
+      rst_n_fall_time = $realtime;
+      rst_n_fall_cycle = cycle;
+      check_ack_drop();
+    endtask
+
+    // what the model and the bench lose in a core reset
+    function void enter_core_reset();
       reset_assert_cycle = cycle;
       model.core_reset();
       first_served_cycle = -1;
@@ -635,10 +719,37 @@ module bpu_tb;
         live_id[thread].delete();
         live_updated[thread].delete();
       end
-      #0.05;
-      if (cfg_ack !== 1'b0) begin
-        fail("cfg_ack not low at once after rst_n fell");
+    endfunction
+
+    // cfg_ack is low after the first rising cfg_clk edge past the fall of
+    // rst_n, or the second when the fall was inside the first one's setup
+    task check_ack_drop();
+      fork
+        begin
+          real fall;
+          fall = $realtime;
+          @(posedge cfg_clk);
+          if ($realtime - fall < CfgSetup) begin
+            @(posedge cfg_clk);
+          end
+          #(AckDelay);
+          if (cfg_ack !== 1'b0) begin
+            fail("cfg_ack not low after the first cfg_clk edge past the core reset");
+          end
+        end
+      join_none
+    endtask
+
+    // cfg_ack leaves a cfg_clk register
+    function void check_ack_edge();
+      real since;
+      since = $realtime - ((inject == "ack_edge") ? cfg_fall_time : cfg_rise_time);
+      if (since > AckDelay) begin
+        fail($sformatf("cfg_ack changed to %b %0.3f ns after a rising cfg_clk edge", cfg_ack, since));
       end
+    endfunction
+
+    task release_core(int hold);
       if (hold == 0) begin
         #(clk_period * 0.08);
         rst_n = 1'b1;
@@ -688,13 +799,24 @@ module bpu_tb;
 
     function void complete_access();
       longint first;
+      longint last;
       string expected;
+      bit stale;
+      // An acknowledge from before a core reset that fell after the last
+      // rising cfg_clk edge still shows: the access was performed before the
+      // reset, which then cleared the registers.
+      stale = job_first_time < rst_n_fall_time && rst_n_fall_time > cfg_rise_time;
       first = job_first_cycle;
-      if (reset_assert_cycle > first) begin
+      last = job_ack_cycle;
+      if (stale) begin
+        last = rst_n_fall_cycle;
+      end else if (reset_assert_cycle > first) begin
         first = reset_assert_cycle;
       end
       if (job_write) begin
-        model.write_register(job_address, job_data);
+        if (!stale) begin
+          model.write_register(job_address, job_data);
+        end
         return;
       end
       register_checks++;
@@ -706,9 +828,11 @@ module bpu_tb;
       if (inject == "register" && register_checks == 5) begin
         job_value = job_value ^ 32'h1;
       end
-      if (!model.read_allowed(job_address, job_value, first - 1, job_ack_cycle, revision_register, expected)) begin
-        fail($sformatf("register 0x%02x read 0x%08x between cycles %0d and %0d, expected %s",
-                       job_address, job_value, first, job_ack_cycle, expected));
+      if (!model.read_allowed(job_address, job_value, first - 1, last, revision_register, expected)) begin
+        fail($sformatf("register 0x%02x read 0x%08x between cycles %0d and %0d, expected %s%s",
+                       job_address, job_value, first, last, expected,
+                       stale ? $sformatf(" (acknowledge of a read performed before the core reset, which fell %0.3f ns ago)",
+                                         $realtime - rst_n_fall_time) : ""));
       end
       job_checked = 1'b1;
     endfunction
@@ -718,8 +842,8 @@ module bpu_tb;
       if (started && $isunknown(cfg_ack)) begin
         fail("cfg_ack unknown");
       end
-      if (rst_n === 1'b0 && cfg_ack !== 1'b0) begin
-        fail("cfg_ack high while the core is in reset");
+      if (core_reset_at_cfg_edge && cfg_ack !== 1'b0) begin
+        fail("cfg_ack high after a cfg_clk edge that saw the core reset");
       end
       if (cfg_rst_n !== 1'b1) begin
         if (cfg_reset_seen && cfg_ack !== 1'b0) begin
@@ -742,6 +866,7 @@ module bpu_tb;
             cfg_addr = job_address;
             cfg_wdata = job_data;
             job_first_cycle = cycle;
+            job_first_time = $realtime;
             job_posted = 1'b0;
             job_timer = 0;
             port_state = PortWaitAck;
@@ -769,7 +894,8 @@ module bpu_tb;
             port_state = PortIdle;
             job_busy = 1'b0;
           end else if (!job_write && !job_aborted && cfg_rdata !== job_value) begin
-            fail("cfg_rdata changed under cfg_ack");
+            fail($sformatf("cfg_rdata changed under cfg_ack: 0x%08x, 0x%08x when cfg_ack was first seen (rst_n fell %0.3f ns ago)",
+                           cfg_rdata, job_value, $realtime - rst_n_fall_time));
           end
         end
       endcase
@@ -938,7 +1064,7 @@ module bpu_tb;
       if (at - thread_flush_cycle[thread] >= 1 && at - thread_flush_cycle[thread] <= 3) begin
         return 1'b0;
       end
-      return at >= model.first_cycle;
+      return at >= model.fetch_cycle;
     endfunction
 
     // A fresh block's PC and offsets are drawn in two statements, because
@@ -1241,7 +1367,7 @@ module bpu_tb;
         end
         update_offered_in_walk = 1'b0;
         core_reset(round == 2 ? 0 : 3 + 4 * round, 0.07 + 0.13 * round);
-        $display("core reset %0d: asserted in cycle %0d, F is cycle %0d", round, reset_assert_cycle, model.first_cycle);
+        $display("core reset %0d: asserted in cycle %0d, F is cycle %0d", round, reset_assert_cycle, model.fetch_cycle);
 
         // registers read during the walk
         read_register(AddressStatus, value);
@@ -1254,8 +1380,8 @@ module bpu_tb;
         if (!update_offered_in_walk) begin
           fail("no update was offered during the walk");
         end
-        if (first_served_cycle != model.first_cycle) begin
-          fail($sformatf("first request served in cycle %0d, F is cycle %0d", first_served_cycle, model.first_cycle));
+        if (first_served_cycle != model.fetch_cycle) begin
+          fail($sformatf("first request served in cycle %0d, F is cycle %0d", first_served_cycle, model.fetch_cycle));
         end
         directed_checks++;
         idle(200);
@@ -1370,6 +1496,7 @@ module bpu_tb;
     task run_registers();
       bit [31:0] value;
       bit [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h0000_0003};
+      real points [5] = '{0.3, 2.6, 4.9, 7.2, 9.5};
       traffic = new(random, 40, 70);
       traffic.request_percent = 50;
 
@@ -1420,22 +1547,32 @@ module bpu_tb;
       read_register(AddressAgePeriod, value);
       write_register(8'h06, 32'h0);
 
-      // core reset in each phase of a read and of a write
+      // core reset in each phase of a read and of a write, at points across
+      // the cfg_clk period
       for (int kind = 0; kind < 2; kind++) begin
         for (int phase = 0; phase < 6; phase++) begin
-          register_reset_case(kind == 1, phase);
+          foreach (points[i]) begin
+            register_reset_case(kind == 1, phase, points[i]);
+          end
         end
       end
       for (int p = 0; p < 4; p++) begin
         if (reset_phase_seen[p] == 0) begin
           fail($sformatf("no core reset hit handshake phase req %0d ack %0d", p[1], p[0]));
         end
+        if (ack_reset_quarters[p] == 0) begin
+          fail($sformatf("no core reset with cfg_ack high in quarter %0d of the cfg_clk period", p));
+        end
       end
+      $display("registers: core resets by phase (req, ack) %0d %0d %0d %0d, with cfg_ack high by quarter %0d %0d %0d %0d",
+               reset_phase_seen[0], reset_phase_seen[1], reset_phase_seen[2], reset_phase_seen[3],
+               ack_reset_quarters[0], ack_reset_quarters[1], ack_reset_quarters[2], ack_reset_quarters[3]);
     endtask
 
-    // A core reset at a chosen point of one access: the access must finish with
-    // the registers' values after the reset.
-    task register_reset_case(bit write, int phase);
+    // A core reset at a chosen point of one access, `offset` ns after a rising
+    // cfg_clk edge: the access must finish with the registers' values after
+    // the reset.
+    task register_reset_case(bit write, int phase, real offset);
       bit [31:0] value;
       bit done;
       write_register(AddressControl, 32'h1);
@@ -1481,7 +1618,7 @@ module bpu_tb;
           end
         end
       endcase
-      core_reset(4, 0.29);
+      core_reset_at(4, offset);
       while (job_busy) begin
         tick(idle_inputs());
       end
@@ -2740,6 +2877,790 @@ module bpu_tb;
       read_all_registers();
     endtask
 
+    // -------------------------------------------------------------------------
+    // review findings R16 to R19
+
+    function void expect_id(block_record record, bit thread, bit [4:0] number, string what);
+      directed_checks++;
+      if (record == null) begin
+        fail($sformatf("ids: %s not served", what));
+      end else if (record.id != {thread, number}) begin
+        fail($sformatf("ids: %s has ID %0d, expected %0d", what, record.id, {thread, number}));
+      end
+    endfunction
+
+    // presents a request in the next cycle in which its thread may go, with
+    // no regard to the blocks in flight
+    task present_now(bit thread, bit [42:0] pc, bit [3:0] mask, bit [19:0] offsets, output block_record record);
+      while (!request_allowed(cycle + 1, thread)) begin
+        tick(idle_inputs());
+      end
+      tick(request_inputs(thread, pc, mask, offsets));
+      record = last_served;
+    endtask
+
+    // a slot 0 block that every table misses, predicted not taken, with a
+    // candidate for its allocation
+    function bit [42:0] missing_pc(bit thread, bit [19:0] offsets);
+      bit [42:0] pc;
+      for (int tries = 0; tries < 40; tries++) begin
+        block_record guess;
+        pc = random.next();
+        guess = preview(thread, pc, 4'b0001, offsets);
+        if (!guess.direction[0] && no_stray_hit(guess, 4'b0001, '0) && guess.candidate_valid[0][0]) begin
+          return pc;
+        end
+      end
+      return pc;
+    endfunction
+
+    function bit entry_standing(int table_number, bit way, bit [6:0] set, bit [11:0] tag);
+      bit [63:0] row;
+      if (table_number < 0) begin
+        return 1'b0;
+      end
+      row = model.visible_row(1'b0, table_number, way, set, cycle + 8);
+      return row[15:4] == tag;
+    endfunction
+
+    // Probes each entry that a kept block allocated, from the thread's
+    // present context: a targeted PC must hit it and predict taken.
+    task probe_entries(int tables [5], bit ways [5], bit [6:0] sets [5], bit [11:0] tags [5], inout bit [4:0] number,
+                       input string when);
+      for (int k = 0; k < 5; k++) begin
+        bit [42:0] pc;
+        bit [19:0] offsets;
+        block_record record;
+        bit clean;
+        if (!entry_standing(tables[k], ways[k], sets[k], tags[k])) begin
+          continue;
+        end
+        clean = 1'b0;
+        for (int tries = 0; tries < 4 && !clean; tries++) begin
+          offsets = random_offsets();
+          clean = clean_target(1'b0, tables[k], 0, sets[k], tags[k], 4'b0001, offsets, '0, pc);
+        end
+        if (!clean) begin
+          continue;
+        end
+        present_now(1'b0, pc, 4'b0001, offsets, record);
+        expect_id(record, 1'b0, number, $sformatf("probe of the entry of kept block %0d %s", k, when));
+        number++;
+        if (record != null && (record.provider_table[0] != tables[k] || record.provider_way[0] != ways[k]
+                               || !record.direction[0])) begin
+          fail($sformatf("ids: probe %s of the entry of kept block %0d: provider table %0d way %0d dir %0d, expected table %0d way %0d taken",
+                         when, k, record.provider_table[0], record.provider_way[0], record.direction[0], tables[k], ways[k]));
+        end
+        directed_checks++;
+      end
+    endtask
+
+    // R16: thread 0 brings 32 blocks in flight, the fifth oldest is flushed
+    // and 27 new blocks take the dead IDs. The five kept blocks then train
+    // from their checkpoint and metadata rows, and flushes back to two of
+    // them are probed through the entries that they allocated.
+    task run_ids();
+      block_record record;
+      block_record blocks [$];
+      block_record refill [$];
+      bit [4:0] number;
+      longint accepted;
+      update_result result;
+      int tables [5];
+      bit ways [5];
+      bit [6:0] sets [5];
+      bit [11:0] tags [5];
+
+      // a history of random bits, the IDs counted from the reset
+      number = 0;
+      for (int i = 0; i < 6; i++) begin
+        present_fresh(1'b0, 4'b1111, record);
+        expect_id(record, 1'b0, number, "block after the reset");
+        if (record == null) begin
+          return;
+        end
+        await_delivery(record);
+        flush_block(record, 2'(random.below(4)), random.chance(50), accepted);
+        number = record.id[4:0] + 5'd1;
+      end
+      retire_outstanding();
+      while (fl_ready !== 1'b1 || upd_ready !== 1'b1) begin
+        tick(idle_inputs());
+      end
+
+      // 32 blocks in flight; a request dropped for alternation takes no ID
+      while (blocks.size() < 32) begin
+        bit [42:0] pc;
+        bit [19:0] offsets;
+        offsets = random_offsets();
+        pc = missing_pc(1'b0, offsets);
+        present_now(1'b0, pc, 4'b0001, offsets, record);
+        expect_id(record, 1'b0, number, $sformatf("block %0d of the window", blocks.size()));
+        if (record == null) begin
+          return;
+        end
+        number++;
+        blocks.push_back(record);
+        if (blocks.size() == 10) begin
+          contract_waived = 1'b1;
+          tick(fresh_request(1'b0, 4'b0001));
+          contract_waived = 1'b0;
+          expect_outcome(DroppedAlternation, "ids: second request of thread 0");
+        end
+      end
+      await_delivery(blocks[31]);
+      if (in_flight_count(1'b0) != 32) begin
+        fail($sformatf("ids: %0d blocks of thread 0 in flight, expected 32", in_flight_count(1'b0)));
+      end
+
+      // the fifth oldest flushed, with a request of the thread squashed beside it
+      begin
+        port_inputs inputs;
+        inputs = fresh_request(1'b0, 4'b0001);
+        inputs.flush_valid = 1'b1;
+        inputs.flush_id = blocks[4].id;
+        inputs.flush_slot = 2'd0;
+        inputs.flush_outcome = blocks[4].direction[0];
+        while (fl_ready !== 1'b1 || !request_allowed(cycle + 1, 1'b0)) begin
+          tick(idle_inputs());
+        end
+        tick(inputs);
+        if (!last_flush_accepted) begin
+          fail($sformatf("ids: flush of block %0d not accepted", blocks[4].id));
+          return;
+        end
+        expect_outcome(Squashed, "ids: request beside the flush");
+      end
+      if (inject != "ids") begin
+        number = blocks[4].id[4:0] + 5'd1;
+      end
+      while (blocks.size() > 5) begin
+        void'(blocks.pop_back());
+      end
+
+      // refill to 32: the last one takes the ID just below the oldest
+      for (int i = 0; i < 27; i++) begin
+        bit [42:0] pc;
+        bit [19:0] offsets;
+        offsets = random_offsets();
+        pc = missing_pc(1'b0, offsets);
+        present_now(1'b0, pc, 4'b0001, offsets, record);
+        expect_id(record, 1'b0, number, $sformatf("refill block %0d", i));
+        if (record == null) begin
+          return;
+        end
+        number++;
+        refill.push_back(record);
+      end
+      await_delivery(refill[26]);
+      if (in_flight_count(1'b0) != 32) begin
+        fail($sformatf("ids: %0d blocks of thread 0 in flight after the refill, expected 32", in_flight_count(1'b0)));
+      end
+      expect_id(refill[26], 1'b0, blocks[0].id[4:0] - 5'd1, "last refill block");
+
+      // the kept blocks mispredicted: each allocates from its own rows
+      for (int k = 0; k < 5; k++) begin
+        tables[k] = -1;
+        update_block(blocks[k], 4'b0001, 4'b0001, accepted, result);
+        if (result == null || result.allocations != 1 || blocks[k].direction[0]) begin
+          fail($sformatf("ids: update of kept block %0d allocated %0d entries, expected 1", blocks[k].id,
+                         result == null ? 0 : result.allocations));
+          continue;
+        end
+        for (int p = 0; p < Partitions; p++) begin
+          if (blocks[k].candidate_valid[p][0]) begin
+            tables[k] = p * model.tables_per_partition + blocks[k].candidate_table[p][0];
+            ways[k] = blocks[k].candidate_way[p][0];
+            break;
+          end
+        end
+        if (tables[k] < 0) begin
+          continue;
+        end
+        sets[k] = index_hash(blocks[k].pc) ^ blocks[k].index_fold[tables[k]];
+        tags[k] = tag_hash(blocks[k].pc) ^ blocks[k].tag_fold[tables[k]] ^ {blocks[k].offsets[4:0], 7'b0};
+      end
+      await_landing(result);
+
+      // back to kept block 2
+      flush_block(blocks[2], 2'd0, 1'b0, accepted);
+      number = blocks[2].id[4:0] + 5'd1;
+      probe_entries(tables, ways, sets, tags, number, "after the flush of kept block 2");
+      idle(4);
+
+      // back to the oldest, with its own outcome: the thread stands where
+      // kept block 1 was predicted, and block 1 again hits its own entry
+      flush_block(blocks[0], 2'd0, blocks[0].direction[0], accepted);
+      number = blocks[0].id[4:0] + 5'd1;
+      present_now(1'b0, blocks[1].pc, 4'b0001, blocks[1].offsets, record);
+      expect_id(record, 1'b0, number, "kept block 1 presented again");
+      number++;
+      if (record != null) begin
+        for (int j = 0; j < model.tables; j++) begin
+          if (record.index_fold[j] != blocks[1].index_fold[j] || record.tag_fold[j] != blocks[1].tag_fold[j]) begin
+            fail($sformatf("ids: after the flush of the oldest block the folds of table %0d differ from kept block 1's", j));
+            break;
+          end
+        end
+        if (entry_standing(tables[1], ways[1], sets[1], tags[1]) && (record.provider_table[0] != tables[1] || !record.direction[0])) begin
+          fail($sformatf("ids: kept block 1 again: provider table %0d dir %0d, expected table %0d taken",
+                         record.provider_table[0], record.direction[0], tables[1]));
+        end
+        directed_checks++;
+      end
+      probe_entries(tables, ways, sets, tags, number, "after the flush of the oldest block");
+      $display("ids: window from ID %0d, flush of ID %0d, refill up to ID %0d, kept blocks allocated in tables %0d %0d %0d %0d %0d",
+               blocks[0].id, blocks[4].id, refill[26].id, tables[0], tables[1], tables[2], tables[3], tables[4]);
+      idle(4);
+      retire_outstanding();
+      idle(10);
+      read_all_registers();
+    endtask
+
+    // R17: releases of rst_n at several phases of the clk period, each also
+    // taken one edge late. For the late case the rise is moved to just after
+    // edge E, which is what the synchroniser makes of a rise inside E's
+    // recovery window, while the fetch side keeps counting F from E.
+    task run_reset_phase();
+      real phases [5] = '{0.06, 0.29, 0.5, 0.71, 0.94};
+      for (int i = 0; i < 5; i++) begin
+        for (int late = 0; late < 2; late++) begin
+          reset_phase_case(phases[i], late, (i + late) % 2 == 0, 0.02 + 0.02 * (i % 3));
+        end
+      end
+      idle(10);
+      read_all_registers();
+    endtask
+
+    task reset_phase_case(real phase, bit late, bit early_request, real after_edge);
+      block_record record;
+      block_record first;
+      longint release_cycle;
+      longint fetch;
+      longint ready_cycle;
+      longint upd_first;
+      longint fl_first;
+
+      // blocks in flight when the reset comes
+      present_fresh(1'b0, 4'b0011, record);
+      present_fresh(1'b1, 4'b0101, record);
+      tick(idle_inputs());
+      #(clk_period * 0.2);
+      assert_core_reset();
+      enter_core_reset();
+      contract_waived = 1'b1;
+      idle(2 + random.below(4));
+      contract_waived = 1'b0;
+
+      // edge E ends the next cycle
+      release_cycle = cycle + 1;
+      release_cycle_planned = release_cycle;
+      release_late = late ^ (inject == "reset_phase");
+      fork
+        begin
+          #(late ? clk_period * (1.5 + after_edge) : clk_period * (0.5 + phase));
+          rst_n = 1'b1;
+          -> drive_pins;
+        end
+      join_none
+      fetch = release_cycle + 3;
+      ready_cycle = release_cycle + 2 + late;
+      while (cycle < fetch - 2) begin
+        tick(idle_inputs());
+      end
+
+      // F-1 is served exactly when E took the release
+      if (early_request) begin
+        contract_waived = 1'b1;
+        tick(fresh_request(1'b0, 4'b0001));
+        contract_waived = 1'b0;
+        if ((last_outcome == Served) != !late) begin
+          fail($sformatf("reset_phase: request in cycle F-1 (%0d) %s, release at phase %0.2f taken at edge E%s",
+                         cycle, last_outcome == Served ? "served" : "not served", phase, late ? "+1" : ""));
+        end
+        directed_checks++;
+      end else begin
+        tick(idle_inputs());
+      end
+
+      // the first request in F, served in both cases
+      tick(fresh_request(1'b1, 4'b0011));
+      first = last_served;
+      if (cycle != fetch || first == null) begin
+        fail($sformatf("reset_phase: request in cycle F (%0d) not served, release at phase %0.2f%s", fetch, phase,
+                       late ? " taken late" : ""));
+      end else begin
+        await_delivery(first);
+        if (pred_valid !== 1'b1 || pred_id !== {1'b1, 5'd0}) begin
+          fail($sformatf("reset_phase: prediction of the request in F: pred_valid %b pred_id %0d", pred_valid, pred_id));
+        end
+      end
+      directed_checks++;
+
+      // the walk and the ready outputs count from F'
+      upd_first = -1;
+      fl_first = -1;
+      while (cycle < ready_cycle + WalkCycles + 4) begin
+        if (cycle + 1 == ready_cycle + WalkCycles - 2 || cycle + 1 == ready_cycle + WalkCycles - 1) begin
+          tick(fresh_request(cycle % 2 == 0, 4'b1111));
+        end else begin
+          tick(idle_inputs());
+        end
+        if (upd_first < 0 && upd_ready === 1'b1) begin
+          upd_first = cycle;
+        end
+        if (fl_first < 0 && fl_ready === 1'b1) begin
+          fl_first = cycle;
+        end
+      end
+      if (upd_first != ready_cycle + WalkCycles || fl_first != ready_cycle + WalkCycles) begin
+        fail($sformatf("reset_phase: upd_ready first high in cycle %0d and fl_ready in %0d, expected F'+128 = %0d",
+                       upd_first, fl_first, ready_cycle + WalkCycles));
+      end
+      directed_checks++;
+      $display("reset_phase: rise at phase %0.2f%s, F cycle %0d, F' cycle %0d, request in F-1 %s",
+               phase, late ? " moved past edge E" : "", fetch, ready_cycle,
+               early_request ? (late ? "dropped" : "served") : "not presented");
+      retire_outstanding();
+      idle(4);
+    endtask
+
+    // Trains the base counter of one row, column and slot to weakly taken,
+    // with blocks of the given thread.
+    task train_base(bit thread, bit [6:0] row, bit [4:0] column, int slot, output bit trained);
+      trained = 1'b0;
+      for (int round = 0; round < 4; round++) begin
+        bit [63:0] value;
+        bit [42:0] pc;
+        block_record record;
+        longint accepted;
+        update_result result;
+        bit clean;
+        value = model.visible_row(1'b1, slot, 1'b0, row, cycle + 8);
+        if (value[2 * column +: 2] >= 2) begin
+          trained = 1'b1;
+          return;
+        end
+        clean = 1'b0;
+        for (int tries = 0; tries < 8 && !clean; tries++) begin
+          pc = hashed_pc(row, random.next(), column);
+          clean = no_stray_hit(preview(thread, pc, 4'b0001 << slot, 20'h0), 4'b0001 << slot, '0);
+        end
+        if (!clean) begin
+          return;
+        end
+        present(thread, pc, 4'b0001 << slot, 20'h0, record);
+        await_delivery(record);
+        update_block(record, 4'b0001 << slot, 4'b1111, accepted, result);
+        await_landing(result);
+      end
+    endtask
+
+    // A block that reads `set` of table 0 with tag `tag` in `slot`, from a
+    // given base column, with tag matches only in the tables that `allowed`
+    // names. Null when no offsets give a clean one.
+    task targeted_block(bit thread, int slot, bit [6:0] set, bit [11:0] tag, bit [4:0] column, bit [MaxTables-1:0] allowed,
+                        output block_record record);
+      bit [42:0] pc;
+      bit [19:0] offsets;
+      bit clean;
+      record = null;
+      clean = 1'b0;
+      for (int tries = 0; tries < 6 && !clean; tries++) begin
+        offsets = random_offsets();
+        pc = target_pc(thread, 0, slot, offsets[5 * slot +: 5], set, tag, column);
+        clean = no_stray_hit(preview(thread, pc, 4'b0001 << slot, offsets), 4'b0001 << slot, allowed);
+      end
+      if (!clean) begin
+        return;
+      end
+      present(thread, pc, 4'b0001 << slot, offsets, record);
+      await_delivery(record);
+    endtask
+
+    function bit entry_free(bit [6:0] set, int slot, bit [11:0] tag, bit [11:0] other_tag);
+      for (int w = 0; w < 2; w++) begin
+        bit [63:0] row;
+        bit [15:0] entry;
+        row = model.visible_row(1'b0, 0, w, set, cycle + 8);
+        entry = row[16 * slot +: 16];
+        if (entry[0] || entry[15:4] == tag || entry[15:4] == other_tag) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // R18: an update writes (T, 6, 1) into way 0 of table 0, set S, and the
+    // aging step of S lands one edge after it, or one edge before it; reads
+    // of S come in every cycle while both are held. Reads with tag T check
+    // the direction. One read R, on the thread kept quiet until then and
+    // with a taken base counter, carries the useful bit that it saw into its
+    // own update, and a read with another tag then allocates in way 0 only
+    // when that bit is clear, which a last read with tag T shows.
+    task aging_forward_attempt(bit aging_first, int lead, output bit done);
+      block_record record;
+      block_record writer;
+      block_record reader;
+      block_record other;
+      bit thread;
+      bit [6:0] set;
+      int slot;
+      bit [11:0] tag;
+      bit [11:0] other_tag;
+      bit [19:0] offsets;
+      bit [4:0] column;
+      bit trained;
+      longint step_cycle;
+      longint update_cycle;
+      longint read_cycle;
+      longint last_landing;
+      longint accepted;
+      update_result result;
+      bit expected_useful;
+      int telling;
+
+      done = 1'b0;
+      thread = random.chance(50);
+      set = (model.age_row + 16) % Rows;
+      slot = random.below(4);
+      tag = random.next();
+      other_tag = tag ^ 12'h35a;
+      offsets = random_offsets();
+      if (tag == 0 || !entry_free(set, slot, tag, other_tag)) begin
+        return;
+      end
+
+      // R's base counter, trained on the other thread
+      column = random.below(32);
+      train_base(!thread, set ^ model.index_fold[thread][0], column, slot, trained);
+      if (!trained) begin
+        return;
+      end
+
+      // (T, 4, 0) allocated in way 0, made (T, 5, 1), then the writer
+      // predicted from it
+      for (int step = 0; step < 3; step++) begin
+        bit [42:0] pc;
+        if (!clean_target(!thread, 0, slot, set, tag, 4'b0001 << slot, offsets, '0, pc)) begin
+          return;
+        end
+        present(!thread, pc, 4'b0001 << slot, offsets, record);
+        await_delivery(record);
+        if (step == 0 ? (record.provider_table[slot] != NoProvider || record.direction[slot] || !record.candidate_valid[0][slot]
+                         || record.candidate_table[0][slot] != 0 || record.candidate_way[0][slot] != 1'b0)
+                      : (record.provider_table[slot] != 0 || record.provider_way[slot] != 1'b0
+                         || record.provider_counter[slot] != 3 + step || record.provider_useful[slot] != (step == 2)
+                         || record.alternate[slot])) begin
+          fail($sformatf("aging_forward: setup step %0d of set %0d: provider %0d way %0d counter %0d useful %0d",
+                         step, set, record.provider_table[slot], record.provider_way[slot], record.provider_counter[slot],
+                         record.provider_useful[slot]));
+          return;
+        end
+        if (step < 2) begin
+          update_block(record, 4'b0001 << slot, 4'b1111, accepted, result);
+          await_landing(result);
+        end
+      end
+      writer = record;
+
+      // aging on; set S's step comes one period after the step of S-1
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd8);
+      write_register(AddressControl, 32'h7);
+      for (int i = 0; i < 400 && !(last_aging_cycle == cycle && model.age_row == set); i++) begin
+        tick(idle_inputs());
+      end
+      if (!(last_aging_cycle == cycle && model.age_row == set)) begin
+        fail($sformatf("aging_forward: no aging step of set %0d", (set + Rows - 1) % Rows));
+        return;
+      end
+      step_cycle = cycle + 8;
+      update_cycle = aging_first ? step_cycle + 1 : step_cycle - 1;
+      read_cycle = step_cycle + lead;
+      last_landing = (aging_first ? update_cycle : step_cycle) + 6;
+      expected_useful = aging_first ^ (inject == "aging_forward");
+      while (cycle < step_cycle - 2) begin
+        tick(idle_inputs());
+      end
+
+      // the update, the step, and the reads
+      telling = 0;
+      for (longint at = cycle + 1; at <= step_cycle + 10; at++) begin
+        port_inputs inputs;
+        bit read_thread;
+        bit clean;
+        inputs = new();
+        if (at == update_cycle) begin
+          inputs.update_valid = 1'b1;
+          inputs.update_id = writer.id;
+          inputs.update_pc = writer.pc;
+          inputs.update_offsets = writer.offsets;
+          inputs.update_executed = 4'b0001 << slot;
+          inputs.update_outcome = 4'b0001 << slot;
+        end
+        clean = 1'b0;
+        read_thread = ((at - read_cycle) % 2 == 0) ? thread : !thread;
+        if (at > step_cycle && (read_thread != thread || at >= read_cycle)) begin
+          bit [42:0] pc;
+          if (at == read_cycle) begin
+            pc = target_pc(thread, 0, slot, offsets[5 * slot +: 5], set, tag, column);
+            clean = no_stray_hit(preview(thread, pc, 4'b0001 << slot, offsets), 4'b0001 << slot, 'b1);
+          end else begin
+            clean = clean_target(read_thread, 0, slot, set, tag, 4'b0001 << slot, offsets, '0, pc);
+          end
+          inputs.request_valid = 1'b1;
+          inputs.request_thread = read_thread;
+          inputs.request_pc = pc;
+          inputs.request_mask = 4'b0001 << slot;
+          inputs.request_offsets = offsets;
+        end
+        tick(inputs);
+        if (at == update_cycle && !last_update_accepted) begin
+          fail($sformatf("aging_forward: update of the writer not accepted in cycle %0d", at));
+          return;
+        end
+        if (at == step_cycle && !(last_aging_cycle == step_cycle && model.age_row == (int'(set) + 1) % Rows)) begin
+          fail($sformatf("aging_forward: no aging step of set %0d in cycle %0d", set, step_cycle));
+          return;
+        end
+        if (inputs.request_valid) begin
+          record = last_served;
+          if (at == read_cycle) begin
+            reader = record;
+          end
+          // both writes within the read's reach
+          if (record != null && clean && at + (model.forwarding ? 2 : 0) >= last_landing) begin
+            if (record.provider_table[slot] != 0 || record.provider_way[slot] != 1'b0 || record.provider_counter[slot] != 6
+                || record.provider_useful[slot] != expected_useful || !record.direction[slot]) begin
+              fail($sformatf("aging_forward: read in cycle %0d saw table %0d way %0d counter %0d useful %0d, expected table 0 way 0 counter 6 useful %0d",
+                             at, record.provider_table[slot], record.provider_way[slot], record.provider_counter[slot],
+                             record.provider_useful[slot], expected_useful));
+            end
+            telling++;
+            directed_checks++;
+          end
+        end
+      end
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      if (reader == null || reader.provider_table[slot] != 0 || reader.provider_way[slot] != 1'b0
+          || !reader.alternate[slot] || !reader.direction[slot]) begin
+        return;
+      end
+
+      // R's update keeps the useful bit that R saw, since its provider and
+      // alternate agree
+      update_block(reader, 4'b0001 << slot, 4'b1111, accepted, result);
+      await_landing(result);
+      begin
+        bit [63:0] row;
+        row = model.visible_row(1'b0, 0, 1'b0, set, cycle);
+        if (row[16 * slot +: 16] != {tag, counter_step(reader.provider_counter[slot], 1'b1), reader.provider_useful[slot]}) begin
+          fail($sformatf("aging_forward: entry after R's update is 0x%04x, expected tag 0x%03x counter %0d useful %0d",
+                         row[16 * slot +: 16], tag, counter_step(reader.provider_counter[slot], 1'b1),
+                         reader.provider_useful[slot]));
+        end
+      end
+
+      // another tag allocates in way 0 only when R saw the useful bit clear
+      targeted_block(!thread, slot, set, other_tag, quiet_column(set ^ model.index_fold[!thread][0], 4'b0001 << slot), '0,
+                     other);
+      if (other == null) begin
+        return;
+      end
+      if (other.provider_table[slot] != NoProvider || other.direction[slot] || !other.candidate_valid[0][slot]
+          || other.candidate_table[0][slot] != 0 || other.candidate_way[0][slot] != reader.provider_useful[slot]) begin
+        fail($sformatf("aging_forward: read with another tag after R (useful %0d) has no candidate in way %0d",
+                       reader.provider_useful[slot], reader.provider_useful[slot]));
+        return;
+      end
+      update_block(other, 4'b0001 << slot, 4'b1111, accepted, result);
+      await_landing(result);
+      targeted_block(thread, slot, set, tag, quiet_column(set ^ model.index_fold[thread][0], 4'b0001 << slot), 'b1, record);
+      if (record == null) begin
+        return;
+      end
+      if (record.direction[slot] != reader.provider_useful[slot]) begin
+        fail($sformatf("aging_forward: tag 0x%03x after the allocation of another tag predicts %0d, expected %0d",
+                       tag, record == null ? 0 : record.direction[slot], reader.provider_useful[slot]));
+      end
+      directed_checks++;
+      $display("aging_forward: %s first, R %0d cycles after the step saw useful %0d, %0d reads saw both writes",
+               aging_first ? "aging" : "update", lead, reader.provider_useful[slot], telling);
+      done = 1'b1;
+    endtask
+
+    task run_aging_forward();
+      int leads [4] = '{3, 4, 5, 6};
+      stir(1'b0, 6);
+      stir(1'b1, 6);
+      for (int order = 0; order < 2; order++) begin
+        foreach (leads[i]) begin
+          bit done;
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            aging_forward_attempt(order == 1, leads[i], done);
+            if (done) begin
+              break;
+            end
+            start_again($sformatf("aging_forward order %0d lead %0d", order, leads[i]), attempt);
+          end
+          retire_outstanding();
+        end
+      end
+      idle(12);
+      read_all_registers();
+    endtask
+
+    // R19: both ways of table 0 hold one tag for one slot. Two blocks of the
+    // branch miss before either updates: the first with way 0 as candidate,
+    // the second, once another tag has made way 0 useful, with way 1. Their
+    // allocations leave counters 3 and 4 (variant 0) or 4 and 3 (variant 1)
+    // in ways 0 and 1, and way 0 must give the direction, the counter and
+    // the provider way that the next update trains.
+    task duplicates_attempt(int variant, output bit done);
+      block_record first;
+      block_record second;
+      block_record record;
+      bit thread;
+      bit [6:0] set;
+      int slot;
+      bit [11:0] tag;
+      bit [11:0] other_tag;
+      bit [4:0] column;
+      bit trained;
+      bit first_taken;
+      bit [2:0] counter;
+      bit expected_way;
+      longint accepted;
+      update_result result;
+
+      done = 1'b0;
+      thread = random.chance(50);
+      set = random.next();
+      slot = random.below(4);
+      tag = random.next();
+      other_tag = tag ^ 12'h9c3;
+      first_taken = variant == 0;
+      expected_way = inject == "duplicates";
+      if (tag == 0 || !entry_free(set, slot, tag, other_tag)) begin
+        return;
+      end
+
+      // the first block, candidate way 0; a taken base counter when it is
+      // to allocate counter 3
+      column = quiet_column(set ^ model.index_fold[thread][0], 4'b0001 << slot);
+      if (first_taken) begin
+        column = random.below(32);
+        train_base(!thread, set ^ model.index_fold[thread][0], column, slot, trained);
+        if (!trained) begin
+          return;
+        end
+      end
+      targeted_block(thread, slot, set, tag, column, '0, first);
+      if (first == null || first.provider_table[slot] != NoProvider || first.direction[slot] != first_taken
+          || !first.candidate_valid[0][slot] || first.candidate_table[0][slot] != 0 || first.candidate_way[0][slot] != 1'b0) begin
+        return;
+      end
+
+      // another tag made useful in way 0
+      for (int step = 0; step < 2; step++) begin
+        targeted_block(!thread, slot, set, other_tag, quiet_column(set ^ model.index_fold[!thread][0], 4'b0001 << slot),
+                       (step == 0) ? '0 : 'b1, record);
+        if (record == null || (step == 1 && (record.provider_table[slot] != 0 || record.provider_way[slot] != 1'b0
+                                             || record.alternate[slot]))) begin
+          return;
+        end
+        update_block(record, 4'b0001 << slot, 4'b1111, accepted, result);
+        await_landing(result);
+      end
+
+      // the second block of the branch, candidate way 1
+      column = quiet_column(set ^ model.index_fold[thread][0], 4'b0001 << slot);
+      if (!first_taken) begin
+        column = random.below(32);
+        train_base(!thread, set ^ model.index_fold[thread][0], column, slot, trained);
+        if (!trained) begin
+          return;
+        end
+      end
+      targeted_block(thread, slot, set, tag, column, '0, second);
+      if (second == null || second.provider_table[slot] != NoProvider || second.direction[slot] == first_taken
+          || !second.candidate_valid[0][slot] || second.candidate_table[0][slot] != 0 || second.candidate_way[0][slot] != 1'b1) begin
+        return;
+      end
+
+      // both mispredicted, both allocate
+      update_block(first, 4'b0001 << slot, first_taken ? 4'b0000 : 4'b1111, accepted, result);
+      update_block(second, 4'b0001 << slot, first_taken ? 4'b1111 : 4'b0000, accepted, result);
+      await_landing(result);
+      for (int w = 0; w < 2; w++) begin
+        bit [63:0] row;
+        row = model.visible_row(1'b0, 0, w, set, cycle);
+        if (row[16 * slot +: 16] != {tag, (w == 0) == first_taken ? 3'd3 : 3'd4, 1'b0}) begin
+          fail($sformatf("duplicates: way %0d of set %0d slot %0d holds 0x%04x in the model", w, set, slot, row[16 * slot +: 16]));
+          return;
+        end
+      end
+      directed_checks++;
+      done = 1'b1;
+
+      // way 0 provides; its update trains way 0, which turns the direction
+      counter = first_taken ? 3'd3 : 3'd4;
+      for (int probe = 0; probe < 2; probe++) begin
+        bit probe_thread;
+        probe_thread = (probe == 0) ? !thread : thread;
+        // The first probe's update allocates in table 1, which the second
+        // can alias when the threads' histories agree there.
+        for (int tries = 0; tries < 4; tries++) begin
+          targeted_block(probe_thread, slot, set, tag, quiet_column(set ^ model.index_fold[probe_thread][0], 4'b0001 << slot),
+                         'b1, record);
+          if (record != null) begin
+            break;
+          end
+          stir(probe_thread, 2);
+        end
+        if (record == null) begin
+          fail($sformatf("duplicates: no clean probe %0d of set %0d", probe, set));
+          return;
+        end
+        if (record.provider_table[slot] != 0 || record.provider_way[slot] != expected_way
+            || record.provider_counter[slot] != counter || record.direction[slot] != (counter >= 4)) begin
+          fail($sformatf("duplicates: probe %0d saw table %0d way %0d counter %0d dir %0d, expected table 0 way %0d counter %0d",
+                         probe, record == null ? -1 : record.provider_table[slot], record == null ? 0 : record.provider_way[slot],
+                         record == null ? 0 : record.provider_counter[slot], record == null ? 0 : record.direction[slot],
+                         expected_way, counter));
+        end
+        directed_checks++;
+        if (probe == 0) begin
+          update_block(record, 4'b0001 << slot, (counter >= 4) ? 4'b0000 : 4'b1111, accepted, result);
+          await_landing(result);
+          counter = (counter >= 4) ? 3'd3 : 3'd4;
+        end
+      end
+      $display("duplicates: set %0d slot %0d, counters %0d and %0d in ways 0 and 1", set, slot, first_taken ? 3 : 4,
+               first_taken ? 4 : 3);
+    endtask
+
+    task run_duplicates();
+      stir(1'b0, 6);
+      stir(1'b1, 6);
+      for (int variant = 0; variant < 2; variant++) begin
+        bit done;
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          duplicates_attempt(variant, done);
+          if (done) begin
+            break;
+          end
+          start_again($sformatf("duplicates variant %0d", variant), attempt);
+        end
+        retire_outstanding();
+      end
+      idle(12);
+      read_all_registers();
+    endtask
+
     task main();
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
@@ -2756,7 +3677,18 @@ module bpu_tb;
       trace = $test$plusargs("trace");
       cycle_limit = 40000;
 
-      random = new(seed * 1000 + test_name.len());
+      tests.delete();
+      begin
+        int start;
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+          if (i == test_name.len() || test_name[i] == ",") begin
+            tests.push_back(test_name.substr(start, i - 1));
+            start = i + 1;
+          end
+        end
+      end
+      random = new(seed * 1000 + tests[0].len());
       model = new();
       start_watchdog();
       model_self_test();
@@ -2774,7 +3706,23 @@ module bpu_tb;
       $display("revision %0d, %0d tables per partition, writes seen up to %0d edges after the request",
                model.revision, model.tables_per_partition, model.forwarding ? 2 : 0);
 
-      case (test_name)
+      // A run may chain tests, each after a core reset and its walk, to stay
+      // within the sign-off's limit on the number of runs.
+      foreach (tests[i]) begin
+        if (i > 0) begin
+          core_reset(4, 0.37);
+          while (cycle < model.first_cycle + WalkCycles) begin
+            tick(idle_inputs());
+          end
+        end
+        run_test(tests[i]);
+      end
+      idle(8);
+      finish_run();
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": run_workload();
         "random": run_random();
         "core_reset": run_core_reset();
@@ -2785,16 +3733,18 @@ module bpu_tb;
         "aging": run_aging();
         "tables": run_tables();
         "aging_flush": run_aging_flush();
+        "ids": run_ids();
+        "reset_phase": run_reset_phase();
+        "aging_forward": run_aging_forward();
+        "duplicates": run_duplicates();
         "watchdog": begin
           cycle_limit = 2000;
           forever begin
             @(posedge clk);
           end
         end
-        default: fail($sformatf("no test named %s", test_name));
+        default: fail($sformatf("no test named %s", name));
       endcase
-      idle(8);
-      finish_run();
     endtask
 
   endclass
@@ -2878,7 +3828,16 @@ module bpu_tb;
     directed_checks = 0;
     for (int p = 0; p < 4; p++) begin
       reset_phase_seen[p] = 0;
+      ack_reset_quarters[p] = 0;
     end
+    cfg_rise_time = 0.0;
+    cfg_fall_time = 0.0;
+    rst_n_fall_time = 0.0;
+    rst_n_fall_cycle = 0;
+    core_reset_at_cfg_edge = 1'b1;
+    reset_deferred = 1'b0;
+    release_cycle_planned = -1;
+    release_late = 1'b0;
 
     bench = new();
     bench.main();
@@ -2887,6 +3846,22 @@ module bpu_tb;
   // the register port reset as the cfg_clk flops see it
   always @(posedge cfg_clk) begin
     cfg_reset_seen <= (cfg_rst_n !== 1'b1);
+  end
+
+  // the core reset as the acknowledge register sees it
+  always @(posedge cfg_clk) begin
+    cfg_rise_time = $realtime;
+    core_reset_at_cfg_edge = rst_n === 1'b0 && $realtime - rst_n_fall_time >= CfgSetup;
+  end
+
+  always @(negedge cfg_clk) begin
+    cfg_fall_time = $realtime;
+  end
+
+  always @(cfg_ack) begin
+    if (started && bench != null) begin
+      bench.check_ack_edge();
+    end
   end
 
   // register port requester, one step per cfg_clk cycle
