@@ -27,6 +27,12 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=random +seed=1 +inject=flight|contract: block ID .* given out again" \
   "+test=random +seed=1 +inject=restore|contract: thread 0 presented . cycles after its flush" \
   "+test=tables +inject=ladder|ladder: slot . climbed to table" \
+  "+test=core_reset +inject=early|contract: request in cycle [0-9]*, before cycle F" \
+  "+test=ids +inject=ids|ids: refill block 0 has ID" \
+  "+test=reset_phase +inject=reset_phase|reset_phase: request in cycle F-1" \
+  "+test=aging_forward +inject=aging_forward|aging_forward: read in cycle .* useful" \
+  "+test=duplicates +inject=duplicates|duplicates: probe 0 saw table 0 way 0" \
+  "+test=registers +inject=ack_edge|cfg_ack changed to . .* ns after a rising cfg_clk edge" \
   "+test=watchdog|watchdog: no verdict"
 
 # Every run of $(1) (a file of plusargs, one run a line) with the command
