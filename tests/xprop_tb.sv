@@ -11,7 +11,7 @@ module xprop_tb;
   localparam int MaxInFlight = 24;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        req_valid = 1'b0;
   logic        req_thread = 1'b0;
   logic [47:5] req_pc = '0;
@@ -35,7 +35,7 @@ module xprop_tb;
   logic [1:0]  fl_slot = '0;
   logic        fl_taken = 1'b0;
   logic        cfg_clk = 1'b0;
-  logic        cfg_rst_n = 1'b0;
+  logic        cfg_rst_n;
   logic        cfg_req = 1'b0;
   logic        cfg_write = 1'b0;
   logic [7:0]  cfg_addr = '0;
@@ -113,6 +113,16 @@ module xprop_tb;
   assign {alt_hit[1], alt_dir[1]} = {dut.u_part1.alt_hit, dut.u_part1.alt_dir};
   assign {alt_hit[2], alt_dir[2]} = {dut.u_part2.alt_hit, dut.u_part2.alt_dir};
   assign {alt_hit[3], alt_dir[3]} = {dut.u_part3.alt_hit, dut.u_part3.alt_dir};
+
+  // Both resets fall from unknown just after time 0, so that the reset
+  // synchronisers' asynchronous clears act at once, as they do at power-up.
+  // An initial value of 0 gives no edge, and the clears would wait for the
+  // first clock edge.
+  initial begin
+    #0.01;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   always #(CorePeriodNs / 2) clk = ~clk;
   always #(PortPeriodNs / 2) cfg_clk = ~cfg_clk;
@@ -262,7 +272,7 @@ module xprop_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // Both resets are asserted from time 0, and the outputs must be known
+    // Both resets are asserted from the start, and the outputs must be known
     // from the first edge on. Released in cycle r, the core serves from
     // cycle F = r + 2.
     @(negedge clk);
