@@ -72,9 +72,13 @@ Clocks, resets and test
 ``clk`` and ``cfg_clk`` are unrelated. The register port crosses between
 them inside the block, through two-flop synchronisers in both directions.
 ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and are released
-inside the block through reset synchronisers. The first request that the
-block serves after ``rst_n`` rises, and the 128-cycle clearing walk that
-follows, are specified in the interface specification (section Resets).
+inside the block through reset synchronisers. The fetch side must count the
+first cycle in which it may send a request from the first ``clk`` edge after
+``rst_n`` rises, over both edges that the synchroniser may take the release
+at; that cycle, and the 128-cycle clearing walk that follows, are specified
+in the interface specification (section Resets). A core reset pulse should
+last at least one ``cfg_clk`` period while a register access may be in
+progress (review finding R21, still open).
 
 Scan uses ten chains: two per partition (``scan_in[2p+1:2p]`` for partition
 p), one for the top's ``clk`` flops (bit 8) and one for its ``cfg_clk`` flops

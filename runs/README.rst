@@ -81,3 +81,12 @@ estimates.
      - 0
      - 0
      - die 68,216; partitions PASS; top ir open
+   * - 008
+     - bpu_top, both revisions, after review findings R16 to R21
+     - GDS, sign-off
+     - top +72.2 / +42.9; flat +28.9 / +8.2
+     - 0
+     - top +4.6 / +8.6; flat +5.5 / +4.6
+     - 0
+     - 0
+     - die 68,216; partitions PASS; tops OPEN on ir (tool)
