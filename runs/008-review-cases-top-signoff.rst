@@ -171,9 +171,20 @@ both tops. Excerpt of the final revision's top run::
      - pass
 
 The flat setup margin of the final revision fell from +18.1 to +8.2 ps. Its
-worst path now ends at the top's block ID counter (``u_request``), for
-which the top's own run reports no worse than +42.9 ps. The 35 ps between
-the two views of that path have not been traced yet. It still passes.
+worst path runs from ``fl_id`` to the top's block ID counter
+(``u_request``), which the top's own run reports no worse than +42.9 ps.
+The SDC launches the flush inputs 640 ps after the clock at a partition
+register's clock pin, which flat timing reaches through the partition's own
+tree at 363 ps, while the counter's clock arrives at 281 ps::
+
+       363.3 ^ u_part2/u_update.w1_alloc[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      1003.3 v input external delay
+      1392.9   data arrival time
+      1457.3 ^ u_request.g_sequence[1].count[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+         8.2   slack (MET)
+
+It still passes. Clocking the counter later, or taking the flush's ID
+compare off that path, would restore the margin.
 
 The same three mutants survive on both revisions. Each was built by hand
 and traced, and none can be seen at the ports: the stuck fold bit is the
@@ -195,5 +206,3 @@ Not run or not judged
   views only.
 * The sign-off ``drc`` check of each top ran its deck on 143 of the die's
   714 windows, as the command draws them.
-* The 35 ps between the top's own and the flat view of the block ID
-  counter's path in the final revision are not traced.
