@@ -237,6 +237,21 @@ module bpu_tb;
   bit core_reset_at_cfg_edge;
   bit reset_deferred;
 
+  // A core reset lasts at least one cfg_clk period. The bench releases its
+  // shortest ones ResetMargin past that, and keeps a timed release ClkGuard
+  // clk periods clear of either clk edge, so that edge E is known.
+  localparam real ResetMargin = 0.05;
+  localparam real ClkGuard = 0.05;
+  real clk_rise_time;
+  real tick_time;
+  bit short_reset;
+
+  // core reset widths as the DUT sees rst_n, counted per test
+  bit core_reset_low;
+  real core_reset_fall_time;
+  int core_resets;
+  real shortest_core_reset;
+
   // a release placed at a phase of the clk period, seen by the model in
   // release_cycle_planned
   longint release_cycle_planned;
@@ -507,6 +522,7 @@ module bpu_tb;
 
       @(negedge clk);
       cycle++;
+      tick_time = $realtime;
       if (release_pending) begin
         rst_n = 1'b1;
         -> drive_pins;
@@ -651,21 +667,21 @@ module bpu_tb;
       idle(1);
     endtask
 
-    // Asserts rst_n at an odd point of the current cycle; with hold 0 it is
-    // released again before the cycle ends.
-    task core_reset(int hold, real fraction);
+    // Asserts rst_n at an odd point of the current cycle and releases it as
+    // release_core does.
+    task core_reset(int extra, real fraction);
       // Assert in the low half of a cycle that the bench has counted, so the
       // edge that first sees the reset is known.
       tick(idle_inputs());
       #(clk_period * fraction);
       assert_core_reset();
       enter_core_reset();
-      release_core(hold);
+      release_core(extra);
     endtask
 
     // Asserts rst_n `offset` ns after a rising cfg_clk edge, wherever that
-    // falls in the clk period, and releases it after `hold` cycles.
-    task core_reset_at(int hold, real offset);
+    // falls in the clk period, and releases it at the least width.
+    task core_reset_at(real offset);
       real target;
       real remaining;
       target = cfg_rise_time + offset;
@@ -687,7 +703,7 @@ module bpu_tb;
       end else begin
         enter_core_reset();
       end
-      release_core(hold);
+      release_core(0);
     endtask
 
     task assert_core_reset();
@@ -740,6 +756,15 @@ module bpu_tb;
       join_none
     endtask
 
+    // Every acknowledge answers one access that the requester still holds
+    // up, so it cannot rise while the requester idles or waits for a drop.
+    function void check_ack_rise();
+      if (port_state != PortWaitAck || cfg_req !== 1'b1) begin
+        fail($sformatf("cfg_ack rose with no access waiting for it (cfg_req %b, last access to register 0x%02x)",
+                       cfg_req, job_address));
+      end
+    endfunction
+
     // cfg_ack leaves a cfg_clk register
     function void check_ack_edge();
       real since;
@@ -749,20 +774,99 @@ module bpu_tb;
       end
     endfunction
 
-    task release_core(int hold);
-      if (hold == 0) begin
-        #(clk_period * 0.08);
-        rst_n = 1'b1;
-        -> drive_pins;
+    // Releases rst_n at the `extra`th falling clk edge past one cfg_clk
+    // period after its fall. With extra 0 it goes at the least width and
+    // ResetMargin, wherever that falls in the clk period.
+    task release_core(int extra);
+      if (extra == 0) begin
+        release_core_after(cfg_period + ResetMargin);
+        return;
+      end
+      contract_waived = 1'b1;
+      while (!short_reset && tick_time + clk_period - rst_n_fall_time < cfg_period) begin
+        tick(idle_inputs());
+      end
+      idle(extra - 1);
+      release_pending = 1'b1;
+      idle(1);
+      contract_waived = 1'b0;
+    endtask
+
+    // Releases rst_n `width` ns after its fall, moved later where needed to
+    // keep clear of the clk edges.
+    task release_core_after(real width);
+      real release_time;
+      real edge_time;
+      real phase;
+      longint edge_cycle;
+      contract_waived = 1'b1;
+      release_time = rst_n_fall_time + width;
+      // A deferred reset must reach the model before the release does.
+      while (reset_deferred || release_time - $realtime > clk_period * 2.0) begin
+        tick(idle_inputs());
+      end
+
+      // edge E, the first rising clk edge after the release
+      edge_time = clk_rise_time + clk_period;
+      edge_cycle = (clk_rise_time > tick_time) ? cycle + 1 : cycle;
+      while (edge_time < release_time) begin
+        edge_time += clk_period;
+        edge_cycle++;
+      end
+      phase = (release_time - (edge_time - clk_period)) / clk_period;
+      if (phase > 1.0 - ClkGuard) begin
+        release_time = edge_time + clk_period * ClkGuard;
+        edge_time += clk_period;
+        edge_cycle++;
+      end else if (phase < ClkGuard) begin
+        release_time = edge_time - clk_period * (1.0 - ClkGuard);
+      end else if (phase > 0.5 - ClkGuard && phase < 0.5 + ClkGuard) begin
+        release_time = edge_time - clk_period * (0.5 - ClkGuard);
+      end
+
+      // The tick that opens cycle E has passed when E ends the current cycle.
+      if (edge_cycle == cycle) begin
         model.core_release(cycle);
       end else begin
-        contract_waived = 1'b1;
-        idle(hold - 1);
-        release_pending = 1'b1;
-        idle(1);
-        contract_waived = 1'b0;
+        release_cycle_planned = edge_cycle;
+        release_late = 1'b0;
       end
+      fork
+        begin
+          #(release_time - $realtime);
+          rst_n = 1'b1;
+          -> drive_pins;
+        end
+      join_none
+      while (rst_n !== 1'b1) begin
+        tick(idle_inputs());
+      end
+      contract_waived = 1'b0;
     endtask
+
+    // width of every core reset, the power-on one included
+    function void watch_core_reset();
+      real width;
+      if (rst_n_pin === 1'b1 && core_reset_low) begin
+        core_reset_low = 1'b0;
+        width = $realtime - core_reset_fall_time;
+        core_resets++;
+        if (core_resets == 1 || width < shortest_core_reset) begin
+          shortest_core_reset = width;
+        end
+        if (width < cfg_period) begin
+          fail($sformatf("contract: core reset held %0.3f ns, less than one cfg_clk period (%0.3f ns)", width, cfg_period));
+        end
+      end else if (rst_n_pin !== 1'b1 && !core_reset_low) begin
+        core_reset_low = 1'b1;
+        core_reset_fall_time = $realtime;
+      end
+    endfunction
+
+    function void report_core_resets(string name);
+      $display("core resets in %s: %0d, the shortest %0.3f ns", name, core_resets, shortest_core_reset);
+      core_resets = 0;
+    endfunction
 
     // The requester is reset with the port, also by a pulse that no
     // cfg_clk edge sees.
@@ -817,6 +921,7 @@ module bpu_tb;
         if (!stale) begin
           model.write_register(job_address, job_data);
         end
+        job_checked = 1'b1;
         return;
       end
       register_checks++;
@@ -870,6 +975,10 @@ module bpu_tb;
             job_posted = 1'b0;
             job_timer = 0;
             port_state = PortWaitAck;
+            // +inject=ack_rise: the requester forgets an access it raised
+            if (inject == "ack_rise" && register_checks == 3) begin
+              port_state = PortIdle;
+            end
           end
         end
         PortWaitAck: begin
@@ -1341,6 +1450,7 @@ module bpu_tb;
     // and a flush offered during the walk
     task run_core_reset();
       bit [31:0] value;
+      int extra [3] = '{4, 1, 0};
       traffic = new(random, 40, 70);
       traffic.request_percent = 100;
       traffic.latency_high = 8;
@@ -1366,7 +1476,10 @@ module bpu_tb;
           end
         end
         update_offered_in_walk = 1'b0;
-        core_reset(round == 2 ? 0 : 3 + 4 * round, 0.07 + 0.13 * round);
+        // +inject=short_reset releases round 0 after four clk cycles alone
+        short_reset = inject == "short_reset" && round == 0;
+        core_reset(extra[round], 0.07 + 0.13 * round);
+        short_reset = 1'b0;
         $display("core reset %0d: asserted in cycle %0d, F is cycle %0d", round, reset_assert_cycle, model.fetch_cycle);
 
         // registers read during the walk
@@ -1398,7 +1511,7 @@ module bpu_tb;
       write_register(AddressAgePeriod, 32'h0042);
       write_register(AddressControl, 32'h5);
       idle(8);
-      core_reset(5, 0.41);
+      core_reset(2, 0.41);
       aging_allowed = 1'b0;
       while (cycle < model.first_cycle + WalkCycles + 4) begin
         tick(idle_inputs());
@@ -1594,13 +1707,13 @@ module bpu_tb;
         // request high, the core has answered, the acknowledge on its way back
         1: idle(6);
         2: idle(12);
-        // acknowledge high, request still high
+        // Acknowledge high, request still high. The requester lowers the
+        // request at the falling cfg_clk edge, so only the points in the
+        // first half of the period after the acknowledge rose fall here.
         3: begin
           while (cfg_ack !== 1'b1) begin
             tick(idle_inputs());
           end
-          @(posedge cfg_clk);
-          #1.1;
         end
         // request low, acknowledge still high
         4: begin
@@ -1618,13 +1731,19 @@ module bpu_tb;
           end
         end
       endcase
-      core_reset_at(4, offset);
+      core_reset_at(offset);
       while (job_busy) begin
         tick(idle_inputs());
       end
-      if (!job_checked && !write) begin
-        fail($sformatf("read across a core reset in phase %0d did not complete", phase));
+      if (!job_checked) begin
+        fail($sformatf("%s across a core reset in phase %0d did not complete", write ? "write" : "read", phase));
       end
+
+      // The next access is a write, which must land. An acknowledge left
+      // over from a repeated access would complete it unperformed, and the
+      // read would show AGE_PERIOD still at 0.
+      write_register(AddressAgePeriod, 32'h8000 | random.below(32'h8000));
+      read_register(AddressAgePeriod, value);
       read_register(AddressControl, value);
       directed_checks++;
       while (cycle < model.first_cycle + WalkCycles + 8) begin
@@ -3149,7 +3268,12 @@ module bpu_tb;
       assert_core_reset();
       enter_core_reset();
       contract_waived = 1'b1;
-      idle(2 + random.below(4));
+      // The earliest release below comes half a clk period after the last
+      // tick, and the reset must last one cfg_clk period by then.
+      while (tick_time + clk_period * 0.5 - rst_n_fall_time < cfg_period) begin
+        tick(idle_inputs());
+      end
+      idle(random.below(4));
       contract_waived = 1'b0;
 
       // edge E ends the next cycle
@@ -3707,15 +3831,17 @@ module bpu_tb;
                model.revision, model.tables_per_partition, model.forwarding ? 2 : 0);
 
       // A run may chain tests, each after a core reset and its walk, to stay
-      // within the sign-off's limit on the number of runs.
+      // within the sign-off's limit on the number of runs. Each test's count
+      // of core resets takes in the one that it starts from.
       foreach (tests[i]) begin
         if (i > 0) begin
-          core_reset(4, 0.37);
+          core_reset(1, 0.37);
           while (cycle < model.first_cycle + WalkCycles) begin
             tick(idle_inputs());
           end
         end
         run_test(tests[i]);
+        report_core_resets(tests[i]);
       end
       idle(8);
       finish_run();
@@ -3836,6 +3962,13 @@ module bpu_tb;
     rst_n_fall_cycle = 0;
     core_reset_at_cfg_edge = 1'b1;
     reset_deferred = 1'b0;
+    clk_rise_time = 0.0;
+    tick_time = 0.0;
+    short_reset = 1'b0;
+    core_reset_low = 1'b1;
+    core_reset_fall_time = 0.0;
+    core_resets = 0;
+    shortest_core_reset = 0.0;
     release_cycle_planned = -1;
     release_late = 1'b0;
 
@@ -3858,9 +3991,22 @@ module bpu_tb;
     cfg_fall_time = $realtime;
   end
 
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  always @(rst_n_pin) begin
+    if (bench != null) begin
+      bench.watch_core_reset();
+    end
+  end
+
   always @(cfg_ack) begin
     if (started && bench != null) begin
       bench.check_ack_edge();
+      if (cfg_ack === 1'b1) begin
+        bench.check_ack_rise();
+      end
     end
   end
 
