@@ -28,10 +28,12 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=random +seed=1 +inject=restore|contract: thread 0 presented . cycles after its flush" \
   "+test=tables +inject=ladder|ladder: slot . climbed to table" \
   "+test=core_reset +inject=early|contract: request in cycle [0-9]*, before cycle F" \
+  "+test=core_reset +inject=short_reset|contract: core reset held" \
   "+test=ids +inject=ids|ids: refill block 0 has ID" \
   "+test=reset_phase +inject=reset_phase|reset_phase: request in cycle F-1" \
   "+test=aging_forward +inject=aging_forward|aging_forward: read in cycle .* useful" \
   "+test=duplicates +inject=duplicates|duplicates: probe 0 saw table 0 way 0" \
+  "+test=workload +inject=ack_rise|cfg_ack rose with no access waiting" \
   "+test=registers +inject=ack_edge|cfg_ack changed to . .* ns after a rising cfg_clk edge" \
   "+test=watchdog|watchdog: no verdict"
 
@@ -81,7 +83,7 @@ endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call sim_rules,$(revision))))
 
-$(SIM_BUILD)/faults.txt:
+$(SIM_BUILD)/faults.txt: tools/sim.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(BENCH_FAULTS) > $@
 
