@@ -236,7 +236,16 @@ design as it stood, and the last column says what the run showed.
        that edge, takes the new read's data and starts its next access, and
        the repeated access's acknowledge can then answer it.
      - minor
-     - Open. The interface specification should set a least width for
-       ``rst_n`` (one ``cfg_clk`` period covers it); until then the case is
-       listed as a weakness.
-     - Found by reasoning on R20's fix; no test yet.
+     - The interface specification (section Resets) sets the least width
+       of ``rst_n`` at one ``cfg_clk`` period. A ``cfg_clk`` edge then falls
+       inside every core reset, the requester takes its data there while
+       the core still holds them, and lowers its request before the core
+       can serve it again. No design change.
+     - Found by reasoning on R20's fix. Testbench run ``test=registers``:
+       core resets of the least width (10.05 ns) in each handshake phase at
+       points across the ``cfg_clk`` period, each followed by a write that
+       must land and a check that every acknowledge answers an access that
+       waits for it; every reset the bench drives is checked against the
+       least width (bench fault ``short_reset`` shows the check failing).
+       Pulses of 0.5 to 9.9 ns did not reproduce the case in the bench,
+       whose requester takes its data at the falling ``cfg_clk`` edge.

@@ -76,9 +76,9 @@ inside the block through reset synchronisers. The fetch side must count the
 first cycle in which it may send a request from the first ``clk`` edge after
 ``rst_n`` rises, over both edges that the synchroniser may take the release
 at; that cycle, and the 128-cycle clearing walk that follows, are specified
-in the interface specification (section Resets). A core reset pulse should
-last at least one ``cfg_clk`` period while a register access may be in
-progress (review finding R21, still open).
+in the interface specification (section Resets). A core reset lasts at
+least one ``cfg_clk`` period (10 ns), whether or not a register access is in
+progress (the same section; review finding R21).
 
 Scan uses ten chains: two per partition (``scan_in[2p+1:2p]`` for partition
 p), one for the top's ``clk`` flops (bit 8) and one for its ``cfg_clk`` flops

@@ -294,7 +294,15 @@ Resets
 ------
 
 Core reset (``rst_n``)
-  Asserts asynchronously and releases through a two-flop synchroniser. Let
+  Asserts asynchronously and releases through a two-flop synchroniser. It
+  stays low for at least one ``cfg_clk`` period (10 ns), so that a rising
+  ``cfg_clk`` edge falls inside every core reset. The requester then takes
+  its last read data at that edge while the core still holds them, and
+  lowers its request before the core could serve it again. A shorter pulse
+  is outside this specification. Met by a register access whose
+  acknowledge is high, it could reload the read data under that
+  acknowledge and let a repeated access acknowledge the requester's next
+  one. Let
   edge E be the first rising ``clk`` edge after ``rst_n`` rises. The
   synchroniser takes the release at edge E, or, when ``rst_n`` rises within
   the recovery window of edge E, at edge E+1; which one it is cannot be seen
