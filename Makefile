@@ -96,7 +96,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: signoff $(addprefix signoff-,$(REVISIONS))
 signoff: $(addprefix signoff-,$(REVISIONS))
 
-$(addprefix signoff-,$(REVISIONS)): signoff-%: part-gds-% top-gds-%
+$(addprefix signoff-,$(REVISIONS)): signoff-%: part-gds-% top-abstract-% top-gds-%
 	@status=0; \
 	$(SIGNOFF) run signoff/bpu_part.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
