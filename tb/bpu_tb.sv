@@ -847,6 +847,13 @@ module bpu_tb;
     // width of every core reset, the power-on one included
     function void watch_core_reset();
       real width;
+      // At time 0 the pin may pass through the simulator's start value
+      // before the bench drives it, so only its level is taken there.
+      if ($realtime == 0.0) begin
+        core_reset_low = rst_n_pin !== 1'b1;
+        core_reset_fall_time = 0.0;
+        return;
+      end
       if (rst_n_pin === 1'b1 && core_reset_low) begin
         core_reset_low = 1'b0;
         width = $realtime - core_reset_fall_time;
@@ -4004,7 +4011,8 @@ module bpu_tb;
   always @(cfg_ack) begin
     if (started && bench != null) begin
       bench.check_ack_edge();
-      if (cfg_ack === 1'b1) begin
+      // a netlist's acknowledge register starts at any value
+      if (cfg_ack === 1'b1 && $realtime > 0.0) begin
         bench.check_ack_rise();
       end
     end
