@@ -90,3 +90,12 @@ estimates.
      - 0
      - 0
      - die 68,216; partitions PASS; tops OPEN on ir (tool)
+   * - 009
+     - both levels and revisions, from an empty build folder, after R21
+     - GDS, sign-off
+     - part +13.95 / +10.69; top +72.2 / +42.9; flat +28.9 / +8.2
+     - 0
+     - part +4.81 / +4.79; top +4.6 / +8.6; flat +5.5 / +4.6
+     - 0
+     - 0
+     - die 68,216; partitions PASS; tops OPEN on ir (tool)
