@@ -335,6 +335,16 @@ Register port reset (``cfg_rst_n``)
   registers and its counters are untouched. A write whose handshake the
   reset cuts short may or may not have been performed.
 
+Acknowledge after a release
+  Both resets release the ``cfg_clk`` side through two-flop synchronisers
+  (``cfg_rst_n`` the handshake, ``rst_n`` the acknowledge mask), and the
+  acknowledge then passes two synchroniser stages and the output register.
+  ``cfg_ack`` therefore stays low at the first four rising ``cfg_clk`` edges
+  after the later of the two releases, a pulse that no edge sees included,
+  and can first rise at the fifth; when a release falls within the recovery
+  window of the first edge, one edge later. The requester may raise
+  ``cfg_req`` in the first ``cfg_clk`` cycle after the release.
+
 Register port
 -------------
 

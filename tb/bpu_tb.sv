@@ -224,6 +224,10 @@ module bpu_tb;
   int ack_reset_quarters [4];
   bit cfg_reset_seen;
   int cfg_reset_pulses;
+  // rising cfg_clk edges since the later release of rst_n and cfg_rst_n
+  int cfg_edges_released;
+  int ack_release_checks;
+  int earliest_ack_edge;
 
   // core reset against cfg_clk: cfg_ack may change up to AckDelay after a
   // rising edge, and a fall of rst_n within CfgSetup before an edge may be
@@ -762,6 +766,23 @@ module bpu_tb;
       if (port_state != PortWaitAck || cfg_req !== 1'b1) begin
         fail($sformatf("cfg_ack rose with no access waiting for it (cfg_req %b, last access to register 0x%02x)",
                        cfg_req, job_address));
+      end
+    endfunction
+
+    // cfg_ack first rises at the fifth rising cfg_clk edge after a reset's
+    // release (interface specification, section Resets)
+    function void check_ack_release();
+      int least;
+      least = (inject == "ack_release") ? 6 : 5;
+      if (cfg_edges_released <= 6) begin
+        ack_release_checks++;
+        if (ack_release_checks == 1 || cfg_edges_released < earliest_ack_edge) begin
+          earliest_ack_edge = cfg_edges_released;
+        end
+      end
+      if (cfg_edges_released < least) begin
+        fail($sformatf("cfg_ack rose at cfg_clk edge %0d after a reset's release, before edge %0d",
+                       cfg_edges_released, least));
       end
     endfunction
 
@@ -1610,6 +1631,11 @@ module bpu_tb;
       traffic_attached = 1'b0;
       drain();
       read_all_registers();
+      $display("acknowledges within six cfg_clk edges of a reset's release: %0d, the earliest at edge %0d",
+               ack_release_checks, earliest_ack_edge);
+      if (ack_release_checks == 0) begin
+        fail("cfg_reset: no acknowledge came within six cfg_clk edges of a reset's release");
+      end
     endtask
 
     // every register, and a core reset during each phase of a handshake
@@ -3965,6 +3991,9 @@ module bpu_tb;
     end
     cfg_rise_time = 0.0;
     cfg_fall_time = 0.0;
+    cfg_edges_released = 0;
+    ack_release_checks = 0;
+    earliest_ack_edge = 0;
     rst_n_fall_time = 0.0;
     rst_n_fall_cycle = 0;
     core_reset_at_cfg_edge = 1'b1;
@@ -3986,6 +4015,19 @@ module bpu_tb;
   // the register port reset as the cfg_clk flops see it
   always @(posedge cfg_clk) begin
     cfg_reset_seen <= (cfg_rst_n !== 1'b1);
+  end
+
+  // cfg_clk edges out of both resets; a pulse between two edges counts too
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n_pin !== 1'b1 || rst_n_pin !== 1'b1) begin
+      cfg_edges_released = 0;
+    end else if (cfg_edges_released < 1000) begin
+      cfg_edges_released++;
+    end
+  end
+
+  always @(negedge cfg_rst_n_pin or negedge rst_n_pin) begin
+    cfg_edges_released = 0;
   end
 
   // the core reset as the acknowledge register sees it
@@ -4014,6 +4056,7 @@ module bpu_tb;
       // a netlist's acknowledge register starts at any value
       if (cfg_ack === 1'b1 && $realtime > 0.0) begin
         bench.check_ack_rise();
+        bench.check_ack_release();
       end
     end
   end
