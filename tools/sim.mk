@@ -35,6 +35,7 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=duplicates +inject=duplicates|duplicates: probe 0 saw table 0 way 0" \
   "+test=workload +inject=ack_rise|cfg_ack rose with no access waiting" \
   "+test=registers +inject=ack_edge|cfg_ack changed to . .* ns after a rising cfg_clk edge" \
+  "+test=cfg_reset +inject=ack_release|cfg_ack rose at cfg_clk edge 5 after a reset's release, before edge 6" \
   "+test=watchdog|watchdog: no verdict"
 
 # Every run of $(1) (a file of plusargs, one run a line) with the command
@@ -79,6 +80,19 @@ sim-$(1): $$(SIM_$(1))/verilator/bench $$(SIM_$(1))/runs.txt
 
 sim-poppy-$(1): $$(SIM_$(1))/poppy/files.f $$(SIM_$(1))/runs.txt
 	@$$(call sim_runs,$$(SIM_$(1))/runs.txt,$(POPPY) sim -f $$< --top bpu_tb --timescale 1ns/1ps --cache $$(SIM_$(1))/poppy/cache,$$(SIM_$(1))/poppy)
+
+# the bench's own checks, each seen to fail on a bad input
+.PHONY: sim-faults-$(1)
+sim-faults-$(1): $$(SIM_$(1))/verilator/bench $(SIM_BUILD)/faults.txt
+	@mkdir -p $$(SIM_$(1))/faults; \
+	failed=0; \
+	while IFS='|' read -r args message; do \
+	  log=$$(SIM_$(1))/faults/$$$$(echo $$$$args | tr -d '+' | tr ' ' ',').log; \
+	  timeout $(SIM_TIMEOUT) $$< $$$$args +period_ns=$(SIM_PERIOD_NS) > $$$$log 2>&1 </dev/null; code=$$$$?; \
+	  if [ $$$$code != 0 ] && grep -q 'BENCH FAIL' $$$$log && grep -q -- "$$$$message" $$$$log; then echo "fails as it must ($(1)): $$$$args"; \
+	  else echo "NOT CAUGHT ($(1)): $$$$args, no \"$$$$message\" ($$$$log)"; failed=1; fi; \
+	done < $(SIM_BUILD)/faults.txt; \
+	test $$$$failed = 0
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call sim_rules,$(revision))))
@@ -91,15 +105,5 @@ $(SIM_BUILD)/faults.txt: tools/sim.mk
 sim: sim-base
 sim-poppy: sim-poppy-base
 sim-all: $(addprefix sim-,$(REVISIONS)) $(addprefix sim-poppy-,$(REVISIONS))
+sim-faults: $(addprefix sim-faults-,$(REVISIONS))
 
-# the bench's own checks, each seen to fail on a bad input
-sim-faults: $(SIM_BUILD)/base/verilator/bench $(SIM_BUILD)/faults.txt
-	@mkdir -p $(SIM_BUILD)/faults; \
-	failed=0; \
-	while IFS='|' read -r args message; do \
-	  log=$(SIM_BUILD)/faults/$$(echo $$args | tr -d '+' | tr ' ' ',').log; \
-	  timeout $(SIM_TIMEOUT) $< $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 </dev/null; code=$$?; \
-	  if [ $$code != 0 ] && grep -q 'BENCH FAIL' $$log && grep -q -- "$$message" $$log; then echo "fails as it must: $$args"; \
-	  else echo "NOT CAUGHT: $$args, no \"$$message\" ($$log)"; failed=1; fi; \
-	done < $(SIM_BUILD)/faults.txt; \
-	test $$failed = 0
