@@ -63,6 +63,7 @@ CI_CONFIGS := $(foreach level,bpu_top bpu_part,$(addprefix $(level)-,$(REVISIONS
 .PHONY: ci ci-function ci-layout ci-early $(addprefix ci-function-,$(CI_CONFIGS))
 ci:
 	$(MAKE) -j 4 ci-function
+	$(MAKE) sim-faults
 	$(MAKE) ci-layout
 
 ci-function: $(addprefix ci-function-,$(CI_CONFIGS))
