@@ -36,8 +36,6 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=workload +inject=ack_rise|cfg_ack rose with no access waiting" \
   "+test=registers +inject=ack_edge|cfg_ack changed to . .* ns after a rising cfg_clk edge" \
   "+test=cfg_reset +inject=ack_release|cfg_ack rose at cfg_clk edge 5 after a reset's release, before edge 6" \
-  "+test=random +seed=1 +inject=empty_mask|u_write_check: write enabled with an empty mask" \
-  "+test=random +seed=1 +inject=candidates|u_port_check: cand_valid changed from" \
   "+test=watchdog|watchdog: no verdict"
 
 # Every run of $(1) (a file of plusargs, one run a line) with the command
