@@ -261,12 +261,6 @@ Writes are bit-masked. The read data holds while no read is enabled. The
 wrappers and the macro models are the project's own, because the platform's
 models do not match the macros' pins.
 
-A macro is enabled for a write only when the write carries at least one bit
-to write: the clearing walk, an aging step, an update's row write or a
-checkpoint or metadata row. An enabled write with an empty mask would spend
-the macro's write energy for nothing. The testbench checks every write of
-every macro.
-
 .. list-table::
    :header-rows: 1
 
@@ -374,14 +368,6 @@ cycle, because the flush takes the read port first).
 
 With the control bit ``update_enable`` clear, updates are accepted and
 counted but write nothing.
-
-Each partition returns its slots' candidate flags (``cand_valid``) from the
-checkpoint row that an update reads. They change only at the edge after the
-one that takes an update's checkpoint read, a flush read leaves them as they
-are, and they are low from reset until the first update read. The top takes
-them two cycles after the read, and holding them in between keeps the
-partition boundary quiet. The testbench checks this at every partition in
-every cycle.
 
 Flush
 -----

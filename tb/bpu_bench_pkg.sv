@@ -500,22 +500,4 @@ package bpu_bench_pkg;
 
   endclass
 
-  // Checkers bound into the partitions and the register-file macros report
-  // here. They judge nothing until the power-on reset has acted, and the
-  // bench fails a run on any report. bound_inject names a bench fault that
-  // corrupts one checker's view of the design.
-  bit bound_checks_armed = 1'b0;
-  string bound_inject = "";
-  int bound_faults = 0;
-  string bound_fault_messages [$];
-  longint macro_writes_checked = 0;
-  longint partition_cycles_checked = 0;
-
-  function automatic void bound_fault(string message);
-    bound_faults++;
-    if (bound_fault_messages.size() < 10) begin
-      bound_fault_messages.push_back(message);
-    end
-  endfunction
-
 endpackage

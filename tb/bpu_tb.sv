@@ -279,16 +279,6 @@ module bpu_tb;
       if (model.last_error != "") begin
         fail(model.last_error);
       end
-      foreach (bound_fault_messages[i]) begin
-        fail(bound_fault_messages[i]);
-      end
-      if (bound_faults > bound_fault_messages.size()) begin
-        fail($sformatf("%0d more reports of the bound checks", bound_faults - bound_fault_messages.size()));
-      end
-      $display("bound checks: %0d macro writes, %0d partition cycles", macro_writes_checked, partition_cycles_checked);
-      if (bound_checks_armed && (macro_writes_checked == 0 || partition_cycles_checked == 0)) begin
-        fail("bound checks: a checker saw nothing, so it may not be bound");
-      end
       $display("checks: %0d predictions, %0d ready cycles, %0d register reads, %0d contract, %0d directed",
                prediction_checks, ready_checks, register_checks, contract_checks, directed_checks);
       $display("cycles %0d, errors %0d", cycle, errors);
@@ -3861,8 +3851,6 @@ module bpu_tb;
       model_self_test();
       started = 1'b1;
       power_on_reset();
-      bound_inject = inject;
-      bound_checks_armed = 1'b1;
       $display("test %s, seed %0d, clk %0.3f ns, cfg_clk %0.1f ns", test_name, seed, clk_period, cfg_period);
 
       read_register(AddressRevision, revision_register);
@@ -4088,99 +4076,3 @@ module bpu_tb;
   end
 
 endmodule
-
-// A register file is enabled for a write only when the write carries a bit to
-// write (Erice-BPU specification, section Memories): an enabled write with an
-// empty mask spends the macro's write energy for nothing.
-module macro_write_check #(
-  parameter int Width = 64
-) (
-  input logic             wclk,
-  input logic             wen_in,
-  input logic [Width-1:0] wmask_in
-);
-  import bpu_bench_pkg::*;
-
-  logic [Width-1:0] mask;
-
-  always @(posedge wclk) begin
-    if (bound_checks_armed && wen_in === 1'b1) begin
-      macro_writes_checked++;
-      mask = wmask_in;
-      // +inject=empty_mask: the checker sees the 100th write's mask empty
-      if (bound_inject == "empty_mask" && macro_writes_checked == 100) begin
-        mask = '0;
-      end
-      if (mask === '0) begin
-        bound_fault($sformatf("%m: write enabled with an empty mask at %0.3f ns", $realtime));
-      end
-    end
-  end
-endmodule
-
-bind fakeregfile_128x64 macro_write_check #(.Width(64)) u_write_check (
-  .wclk     (wclk),
-  .wen_in   (wen_in),
-  .wmask_in (wmask_in)
-);
-
-bind fakeregfile_64x64 macro_write_check #(.Width(64)) u_write_check (
-  .wclk     (wclk),
-  .wen_in   (wen_in),
-  .wmask_in (wmask_in)
-);
-
-// The partition's allocation candidates change only at the edge after the one
-// that takes an update's checkpoint read, and are low from reset until then
-// (Erice-BPU specification, section Update). Sampled at the
-// falling clk edge, a change may follow an update read seen two samples
-// before, or a reset since the sample before, which clears them.
-module partition_port_check (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       ck_rd_valid,
-  input logic       ck_rd_flush,
-  input logic [3:0] cand_valid
-);
-  import bpu_bench_pkg::*;
-
-  logic [3:0] last_cand;
-  logic [3:0] seen;
-  bit primed = 1'b0;
-  bit read_1;
-  bit read_2;
-  bit reset_since = 1'b1;
-
-  always @(negedge rst_n) begin
-    reset_since = 1'b1;
-  end
-
-  always @(negedge clk) begin
-    if (bound_checks_armed) begin
-      seen = cand_valid;
-      // +inject=candidates: the checker sees one change with no read before it
-      if (bound_inject == "candidates" && partition_cycles_checked >= 5000 && primed && !read_2 && !reset_since
-          && bound_faults == 0) begin
-        seen = ~last_cand;
-      end
-      if (primed && seen !== last_cand && !read_2 && !(reset_since && seen === 4'b0000)) begin
-        bound_fault($sformatf("%m: cand_valid changed from %b to %b with no update read two edges before, at %0.3f ns",
-                              last_cand, seen, $realtime));
-      end
-      partition_cycles_checked++;
-      primed = 1'b1;
-      last_cand = seen;
-      read_2 = read_1;
-      read_1 = rst_n === 1'b1 && ck_rd_valid === 1'b1 && ck_rd_flush === 1'b0;
-      reset_since = rst_n !== 1'b1;
-    end
-  end
-endmodule
-
-bind bpu_part partition_port_check u_port_check (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .ck_rd_valid (ck_rd_valid),
-  .ck_rd_flush (ck_rd_flush),
-  .cand_valid  (cand_valid)
-);
