@@ -62,7 +62,7 @@
       "+test=registers",
       "+test=drops",
       "+test=directed,ids,duplicates",
-      "+test=aging,aging_forward",
+      "+test=aging,aging_forward,aging_older",
       "+test=tables",
       "+test=aging_flush"
     ],

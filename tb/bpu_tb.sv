@@ -3670,6 +3670,229 @@ module bpu_tb;
       read_all_registers();
     endtask
 
+    // An aging step of set S lands at the end of the S1 of a read R whose
+    // provider is table 1 in S, one edge after an update that wrote a set
+    // useful bit into table 0 of the same partition. The entries that the
+    // forwarding keeps for the write landing at the end of R's S1 must be the
+    // step's, with the useful bit clear, not those of the update before it.
+    // Every block runs at the zero history, where all tables read S with one
+    // tag, and a block predicted taken is flushed with a zero to keep it there.
+    //
+    // R's update keeps the bit that R saw, because its provider and alternate
+    // agree. A block of another tag then mispredicts from table 0 and
+    // allocates over R's entry only when that bit is clear, and a last block
+    // of R's tag shows it by falling back on a taken base counter.
+    task aging_older_attempt(int attempt, output bit done);
+      block_record record;
+      block_record writer;
+      block_record reader;
+      bit thread;
+      bit [6:0] set;
+      int slot;
+      bit [3:0] mask;
+      bit [19:0] offsets;
+      bit [11:0] first;
+      bit [11:0] second;
+      bit [4:0] columns [6];
+      longint step_cycle;
+      longint read_cycle;
+      longint accepted;
+      longint landing;
+      update_result result;
+      port_inputs inputs;
+      bit expected_useful;
+
+      done = 1'b0;
+      for (int t = 0; t < 2; t++) begin
+        if (model.history[t][VisibleBits-1:0] != 0) begin
+          shift_zeros(t, VisibleBits);
+        end
+      end
+      thread = random.chance(50);
+      set = (model.age_row + 16 + 4 * attempt) % Rows;
+      slot = random.below(4);
+      mask = 4'b0001 << slot;
+      offsets = random_offsets();
+      first = random.next();
+      second = first ^ 12'(random.range(1, 4095));
+      if ((first ^ {offsets[5 * slot +: 5], 7'b0}) == 0 || (second ^ {offsets[5 * slot +: 5], 7'b0}) == 0) begin
+        return;
+      end
+
+      // weakly not-taken base counters, one column per block
+      begin
+        bit [4:0] start;
+        bit [63:0] row;
+        start = random.below(32);
+        row = model.visible_row(1'b1, slot, 1'b0, set, cycle + 8);
+        for (int i = 0; i < 6; i++) begin
+          columns[i] = start + 5'(5 * i);
+          if (row[2 * columns[i] +: 2] != 2'b01) begin
+            return;
+          end
+        end
+      end
+
+      // R's tag into table 0, then table 1, way 0
+      present(thread, hashed_pc(set, first, columns[0]), mask, offsets, record);
+      await_delivery(record);
+      if (record.provider_table[slot] != NoProvider || record.direction[slot] || !record.candidate_valid[0][slot]
+          || record.candidate_table[0][slot] != 0 || record.candidate_way[0][slot]) begin
+        return;
+      end
+      update_block(record, mask, mask, accepted, result);
+      await_landing(result);
+      present(thread, hashed_pc(set, first, columns[1]), mask, offsets, record);
+      await_delivery(record);
+      train_and_flush(record, mask, 4'b0000, 2'(slot), 1'b0, landing);
+      while (cycle < landing) begin
+        tick(idle_inputs());
+      end
+      if (record.provider_table[slot] != 0 || record.provider_way[slot] || record.provider_counter[slot] != 4
+          || record.alternate[slot] || !record.candidate_valid[0][slot] || record.candidate_table[0][slot] != 1
+          || record.candidate_way[0][slot]) begin
+        return;
+      end
+
+      // the other tag takes table 0, way 0
+      present(thread, hashed_pc(set, second, columns[2]), mask, offsets, record);
+      await_delivery(record);
+      if (record.provider_table[slot] != NoProvider || record.direction[slot] || !record.candidate_valid[0][slot]
+          || record.candidate_table[0][slot] != 0 || record.candidate_way[0][slot]) begin
+        return;
+      end
+      update_block(record, mask, mask, accepted, result);
+      await_landing(result);
+
+      // The writer is taken against a not-taken base, so its update sets the
+      // useful bit. It is flushed first, because an update accepted together
+      // with a flush lands one edge later.
+      present(!thread, hashed_pc(set, second, columns[3]), mask, offsets, writer);
+      await_delivery(writer);
+      flush_block(writer, 2'(slot), 1'b0, accepted);
+      if (writer.provider_table[slot] != 0 || writer.provider_way[slot] || writer.provider_counter[slot] != 4
+          || writer.provider_useful[slot] || writer.alternate[slot]) begin
+        return;
+      end
+
+      // aging on, waiting for the step of S-1
+      aging_allowed = 1'b1;
+      last_aging_cycle = -1;
+      write_register(AddressAgePeriod, 32'd8);
+      write_register(AddressControl, 32'h7);
+      for (int i = 0; i < 400 && !(last_aging_cycle == cycle && model.age_row == set); i++) begin
+        tick(idle_inputs());
+      end
+      if (!(last_aging_cycle == cycle && model.age_row == set)) begin
+        fail($sformatf("aging_older: no aging step of set %0d", (set + Rows - 1) % Rows));
+        return;
+      end
+      step_cycle = cycle + 8;
+      read_cycle = step_cycle + 5;
+      while (cycle < step_cycle - 2) begin
+        tick(idle_inputs());
+      end
+
+      // writer's update, one edge ahead of the step
+      inputs = new();
+      inputs.update_valid = 1'b1;
+      inputs.update_id = writer.id;
+      inputs.update_pc = writer.pc;
+      inputs.update_offsets = writer.offsets;
+      inputs.update_executed = mask;
+      inputs.update_outcome = mask;
+      tick(inputs);
+      if (!last_update_accepted || last_update.landing != step_cycle + 5) begin
+        fail($sformatf("aging_older: writer's update not accepted in cycle %0d", step_cycle - 1));
+        return;
+      end
+      while (cycle < read_cycle - 1) begin
+        tick(idle_inputs());
+      end
+      if (last_aging_cycle != step_cycle || model.age_row != (int'(set) + 1) % Rows) begin
+        fail($sformatf("aging_older: no aging step of set %0d in cycle %0d", set, step_cycle));
+        return;
+      end
+
+      // R, whose S1 ends with the step's write
+      if (!request_allowed(read_cycle, thread)) begin
+        fail($sformatf("aging_older: thread %0d may not present in cycle %0d", thread, read_cycle));
+        return;
+      end
+      tick(request_inputs(thread, hashed_pc(set, first, columns[4]), mask, offsets));
+      reader = last_served;
+      if (reader == null) begin
+        fail($sformatf("aging_older: read in cycle %0d not served", read_cycle));
+        return;
+      end
+      expected_useful = inject == "aging_older";
+      if (reader.provider_table[slot] != 1 || reader.provider_way[slot] || reader.provider_counter[slot] != 3
+          || reader.provider_useful[slot] != expected_useful || reader.alternate[slot] || reader.direction[slot]) begin
+        fail($sformatf("aging_older: read in cycle %0d saw table %0d way %0d counter %0d useful %0d, expected table 1 way 0 counter 3 useful %0d",
+                       read_cycle, reader.provider_table[slot], reader.provider_way[slot], reader.provider_counter[slot],
+                       reader.provider_useful[slot], expected_useful));
+      end
+      directed_checks++;
+
+      // R's update writes back the bit that R saw
+      await_delivery(reader);
+      update_block(reader, mask, 4'b0000, accepted, result);
+      write_register(AddressControl, 32'h3);
+      aging_allowed = 1'b0;
+      await_landing(result);
+
+      // the other tag mispredicts from table 0 and allocates in table 1
+      present(!thread, hashed_pc(set, second, columns[5]), mask, offsets, record);
+      await_delivery(record);
+      train_and_flush(record, mask, 4'b0000, 2'(slot), 1'b0, landing);
+      while (cycle < landing) begin
+        tick(idle_inputs());
+      end
+      if (record.provider_table[slot] != 0 || record.provider_counter[slot] != 5 || record.provider_useful[slot]
+          || !record.candidate_valid[0][slot] || record.candidate_table[0][slot] != 1
+          || record.candidate_way[0][slot] != reader.provider_useful[slot]) begin
+        fail($sformatf("aging_older: other tag after R (useful %0d) saw counter %0d useful %0d and candidate table %0d way %0d, expected table 1 way %0d",
+                       reader.provider_useful[slot], record.provider_counter[slot], record.provider_useful[slot],
+                       record.candidate_table[0][slot], record.candidate_way[0][slot], reader.provider_useful[slot]));
+      end
+
+      // R's tag once more, from the base column that its first block trained
+      present(thread, hashed_pc(set, first, columns[0]), mask, offsets, record);
+      await_delivery(record);
+      if (record.provider_table[slot] != NoProvider || !record.direction[slot]) begin
+        fail($sformatf("aging_older: R's tag after the allocation has provider %0d direction %0d, expected the taken base counter",
+                       record.provider_table[slot], record.direction[slot]));
+      end
+      flush_block(record, 2'(slot), 1'b0, accepted);
+      directed_checks++;
+      $display("aging_older: set %0d slot %0d, update in cycle %0d, aging step in cycle %0d, read in cycle %0d saw useful %0d",
+               set, slot, step_cycle - 1, step_cycle, read_cycle, reader.provider_useful[slot]);
+      done = 1'b1;
+    endtask
+
+    task run_aging_older();
+      while (cycle < model.first_cycle + WalkCycles) begin
+        tick(idle_inputs());
+      end
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        bit done;
+        aging_older_attempt(attempt, done);
+        if (aging_allowed) begin
+          write_register(AddressControl, 32'h3);
+          aging_allowed = 1'b0;
+        end
+        retire_outstanding();
+        if (done) begin
+          break;
+        end
+        if (attempt == 3) begin
+          fail("aging_older: no clean setup in four attempts");
+        end
+      end
+      idle(12);
+      read_all_registers();
+    endtask
+
     // R19: both ways of table 0 hold one tag for one slot. Two blocks of the
     // branch miss before either updates: the first with way 0 as candidate,
     // the second, once another tag has made way 0 useful, with way 1. Their
@@ -3895,6 +4118,7 @@ module bpu_tb;
         "ids": run_ids();
         "reset_phase": run_reset_phase();
         "aging_forward": run_aging_forward();
+        "aging_older": run_aging_older();
         "duplicates": run_duplicates();
         "watchdog": begin
           cycle_limit = 2000;
