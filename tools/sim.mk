@@ -32,6 +32,7 @@ BENCH_FAULTS = "+test=workload +inject=prediction|prediction of the request" \
   "+test=ids +inject=ids|ids: refill block 0 has ID" \
   "+test=reset_phase +inject=reset_phase|reset_phase: request in cycle F-1" \
   "+test=aging_forward +inject=aging_forward|aging_forward: read in cycle .* useful" \
+  "+test=aging_older +inject=aging_older|aging_older: read in cycle .* useful" \
   "+test=duplicates +inject=duplicates|duplicates: probe 0 saw table 0 way 0" \
   "+test=workload +inject=ack_rise|cfg_ack rose with no access waiting" \
   "+test=registers +inject=ack_edge|cfg_ack changed to . .* ns after a rising cfg_clk edge" \
