@@ -99,3 +99,12 @@ estimates.
      - 0
      - 0
      - die 68,216; partitions PASS; tops OPEN on ir (tool)
+   * - 010
+     - both levels and revisions, bench after the mutant survivors
+     - sign-off
+     - as run 009
+     - 0
+     - as run 009
+     - 0
+     - 0
+     - die 68,216; partitions PASS; tops OPEN on ir (tool)
