@@ -192,10 +192,13 @@ design as it stood, and the last column says what the run showed.
      - Already built so (R13): an aging write is held with an empty slot
        mask and a flag and replaces only the useful bits, the newer write
        first. The specification now states the order.
-     - Testbench test ``aging_forward`` (in run ``test=aging,aging_forward``)
-       on both revisions: update and aging of one set in both orders, met by
-       reads three to six cycles after the step, and the useful bit that a
-       later update writes back. Passed with no design change.
+     - Testbench test ``aging_forward`` (in run
+       ``test=aging,aging_forward,aging_older``) on both revisions: update and
+       aging of one set in both orders, met by reads three to six cycles
+       after the step, and the useful bit that a later update writes back.
+       Test ``aging_older`` meets the step in table 1, with the step's write
+       landing at the end of the read's S1 just after an update that set a
+       useful bit. Both passed with no design change.
    * - R19
      - Two blocks of one branch miss before either updates; the first
        records way 0 as its candidate, the second, after way 0 became
