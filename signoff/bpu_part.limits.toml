@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the final revision's cells, taps and macros at 55%
+# of the core, on the 160 um macro row, with half a point of room.
+[[goal]]
+figure = "die_area_um2"
+max = 10050

@@ -74,3 +74,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_blocks_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: two partition columns and the channel, 1.6:1
+# (330.264 x 206.55 um).
+[[goal]]
+figure = "die_area_um2"
+max = 68220
