@@ -76,7 +76,7 @@ $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
 	  -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/$* > $(CI_OUT)/logs/$*.log 2>&1; \
 	status=$$?; tail -25 $(CI_OUT)/logs/$*.log; exit $$status
 
-ci-layout: ci-flow ci-eqcheck ci-floorplan ci-early
+ci-layout: ci-flow ci-equivalence ci-floorplan ci-early
 
 # constraints and taps of every level, on what CI placed or synthesized
 ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/results/1_2_yosys.v \
@@ -88,20 +88,77 @@ ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/resul
 	$(SIGNOFF) run signoff/bpu_top.toml -D variant=base --early $(BUILD)/bpu_top-base/synth/results/1_2_yosys.v \
 	  --out $(CI_OUT)/early-bpu_top-base
 
-# Sign-off: every level of both revisions from the sources to GDS, the
-# sign-off command's whole run on each (the partition first, since the top's
-# level check reads its report), then the project's own checks. Every step
-# runs, and the target fails if any did.
+# Sign-off: every level of both revisions from the sources to GDS, ECO
+# rounds included, the sign-off command's whole run on each (the partition
+# first, since the top's level check reads its report), then the project's
+# own checks. Every step runs, and the target fails if any did. With -j 2 the
+# final revision's layouts are built on cores of their own while the base
+# revision is signed off, and the whole sign-off runs go one at a time.
 SIGNOFF_CORES ?= 6
+SIGNOFF_CPUS_base ?= 0-6
+SIGNOFF_CPUS_final ?= 7-13
 
-.PHONY: signoff $(addprefix signoff-,$(REVISIONS))
+.PHONY: signoff $(addprefix signoff-,$(REVISIONS)) $(addprefix layouts-,$(REVISIONS))
 signoff: $(addprefix signoff-,$(REVISIONS))
 
-$(addprefix signoff-,$(REVISIONS)): signoff-%: part-gds-% top-abstract-% top-gds-%
+# The final revision is held to the base revision's routed pins and outline.
+layouts-base: part-gds-base top-abstract-base top-gds-base
+layouts-final: part-gds-final top-abstract-final top-gds-final part-final-base top-final-base
+$(foreach revision,$(REVISIONS),$(eval layouts-$(revision): PART_CPUS = $(SIGNOFF_CPUS_$(revision))))
+$(foreach revision,$(REVISIONS),$(eval layouts-$(revision): TOP_CPUS = $(SIGNOFF_CPUS_$(revision))))
+layouts-%: FLOW_THREADS = 7
+layouts-%: TOP_THREADS = 7
+
+signoff-final: signoff-base
+
+$(addprefix signoff-,$(REVISIONS)): signoff-%: layouts-%
 	@status=0; \
-	$(SIGNOFF) run signoff/bpu_part.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks-$* || status=1; \
+	$(SIGNOFF) run signoff/bpu_part.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory checks-$* CHECK_THREADS=7 || status=1; \
+	$(MAKE) --no-print-directory views-$* views-readback-$* || status=1; \
+	exit $$status
+
+# Pin tables of both levels for the integration notes, from the routed
+# layouts. LAYOUT_RUN names the run that made the layouts, for the tables'
+# first line (make doc-ports LAYOUT_RUN=011).
+LAYOUT_RUN ?=
+PORT_TABLES = $(BUILD)/work/doc
+PORT_LEVELS := bpu_top bpu_part
+
+# $(1) level, $(2) revision
+port_table = $(PORT_TABLES)/$(1)-$(2).rst
+
+define port_table_rule
+$(call port_table,$(1),$(2)): FORCE
+	mkdir -p $$(@D)
+	test -s $(BUILD)/$(1)-$(2)/final.def || { echo "missing $(BUILD)/$(1)-$(2)/final.def"; exit 1; }
+	DEF_FILE=$(BUILD)/$(1)-$(2)/final.def TABLE_FILE=$$(abspath $$@) LAYOUT_RUN=$$(LAYOUT_RUN) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(filter bpu_top,$(1)),PART_LEF=$(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef) \
+	  openroad -exit -no_init -no_splash scripts/port_table.tcl > $$(@:.rst=.log) 2>&1 \
+	  || { tail -20 $$(@:.rst=.log); exit 1; }
+	test -s $$@
+endef
+
+$(foreach level,$(PORT_LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call port_table_rule,$(level),$(revision)))))
+
+# The documents give one table for both revisions. The base revision's goes
+# into doc/ first, and the target then fails if another revision's pins
+# differ from it in any row.
+.PHONY: doc-ports
+doc-ports: $(foreach level,$(PORT_LEVELS),$(foreach revision,$(REVISIONS),$(call port_table,$(level),$(revision))))
+	@status=0; \
+	for level in $(PORT_LEVELS); do \
+	  cp $(call port_table,$$level,base) doc/ports_$$level.rst; \
+	  for revision in $(filter-out base,$(REVISIONS)); do \
+	    if ! diff <(tail -n +2 $(call port_table,$$level,base)) <(tail -n +2 $(call port_table,$$level,$$revision)) \
+	        > $(PORT_TABLES)/$$level-$$revision.diff; then \
+	      echo "FAIL $$level: the $$revision revision's pins differ from the base revision's ($(PORT_TABLES)/$$level-$$revision.diff)"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	  echo "doc/ports_$$level.rst from $(BUILD)/$$level-base/final.def"; \
+	done; \
 	exit $$status
 
 .PHONY: designs
@@ -110,10 +167,11 @@ designs:
 
 .PHONY: help
 help:
-	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-eqcheck-REV part-image-REV"
+	@echo "partition: part-synth-REV part-floorplan-REV part-place-REV part-equivalence-REV part-image-REV"
 	@echo "top: top-synth-REV"
 	@echo "back end: part-cts-REV part-route-REV part-gds-REV top-cts-REV top-route-REV top-gds-REV"
 	@echo "own checks: check-flat-REV check-scan-REV check-xprop-REV check-targets-REV check-ir-REV checks-REV check-faults"
-	@echo "sign-off: signoff signoff-REV"
-	@echo "checks: ci ci-function ci-flow ci-eqcheck ci-floorplan ci-early"
+	@echo "sign-off: signoff signoff-REV layouts-REV"
+	@echo "hand-off: views-REV views-readback-REV doc-ports"
+	@echo "checks: ci ci-function ci-flow ci-equivalence ci-floorplan ci-early"
 	@echo "REV is one of: $(REVISIONS)"

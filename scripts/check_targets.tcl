@@ -25,7 +25,7 @@ if { [$block getName] ne $level } {
 # targets
 set slvt_max_pct 28.0
 set utilization_target_pct [dict create base 51.0 final 55.0]
-set utilization_tolerance_pct 2.0
+set utilization_tolerance_pct 0.5
 set channel_max_um 12.0
 set aspect_target 1.6
 set aspect_tolerance 0.02
@@ -83,7 +83,7 @@ if { $level eq "bpu_part" } {
   set utilization [expr { 100.0 * $placed_area / (double([$core dx]) * [$core dy]) }]
   set target [dict get $utilization_target_pct $::env(REVISION)]
   result [expr { abs($utilization - $target) <= $utilization_tolerance_pct }] utilization_pct \
-    [format "%.1f%% of the core in cells, taps and macros (%.0f%% +- %.0f)" $utilization $target $utilization_tolerance_pct]
+    [format "%.2f%% of the core in cells, taps and macros (%.1f%% +- %.1f)" $utilization $target $utilization_tolerance_pct]
 }
 
 # The top's session reads the cell counts that the partition's left, for the

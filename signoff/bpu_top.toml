@@ -5,11 +5,20 @@ design = "designs/bpu_top-$variant.json"
 
 [vars]
 variant = "base"
+# The ECO round reads the parasitics of the filled layout (stage 11_fill).
+stage = "final"
+# Both revisions keep the base revision's outline and pins.
+reference = "base"
 
 [files]
 synth = "build/bpu_top-$variant/synth/results/1_2_yosys.v"
-def = "build/bpu_top-$variant/final.def"
+def = "build/bpu_top-$variant/$stage.def"
 gds = "build/bpu_top-$variant/final.gds"
+
+[frozen]
+start = "build/bpu_top-$reference/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision is delivered in the base revision's outline and pins"
 
 [[mode]]
 name = "func"

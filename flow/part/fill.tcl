@@ -1,4 +1,4 @@
-# Fill, the final database and netlist, and timing on extracted parasitics
+# Fill, and timing on extracted parasitics ahead of the ECO round
 
 source [file dirname [file dirname [file normalize [info script]]]]/common/load.tcl
 source [file dirname [file normalize [info script]]]/reports.tcl
@@ -12,11 +12,10 @@ check_placement -verbose
 # Extraction drops the router's patches, so the database and the DEF are
 # written ahead of it.
 save_stage
-write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(RESULTS_DIR)/final.v
 
 set reports $::env(REPORTS_DIR)/$::env(STAGE)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+write_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 report_clock_tree $reports.clock.rpt
 report_corners $reports

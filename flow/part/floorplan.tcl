@@ -50,9 +50,13 @@ lassign [dict get $part_outline $tables] die_width die_height
 set table_master [[dict get $ways 0 0] getMaster]
 set macro_width [micron [$table_master getWidth]]
 set table_height [micron [$table_master getHeight]]
-set free_height [expr { $die_height - $core_margin - $macro_halo_y - $table_height }]
-set macro_y [expr { floor($free_height / $macro_y_grid) * $macro_y_grid }]
-set core_top [expr { $macro_y + $table_height + $macro_halo_y }]
+
+# The core is whole rows, and the tables stand a keep-out below its top.
+set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+set row_height [micron [$site_master getHeight]]
+set rows [expr { int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6)) }]
+set core_top [expr { $core_margin + $rows * $row_height }]
+set macro_y [expr { floor(($core_top - $macro_halo_y - $table_height) / $macro_pin_pitch + 1e-6) * $macro_pin_pitch }]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr { $die_width - $core_margin }] $core_top]
@@ -84,33 +88,40 @@ foreach inst [concat {*}$pairs] {
   $inst setPlacementStatus FIRM
 }
 
-# pins on the south edge: clock and loop pins at the east end, the rest beside them
-set loop_names {}
-foreach port $loop_ports {
-  foreach pin [get_ports $port*] {
-    lappend loop_names [get_name $pin]
+# Pins on the south edge: clock and loop pins at the east end, the rest
+# beside them. The final revision takes the base revision's pins.
+source $flow_dir/common/pins.tcl
+if { [info exists ::env(PIN_SOURCE)] } {
+  puts "[copy_pins $::env(PIN_SOURCE)] pins as in $::env(PIN_SOURCE)"
+} else {
+  set loop_names {}
+  foreach port $loop_ports {
+    foreach pin [get_ports $port*] {
+      lappend loop_names [get_name $pin]
+    }
   }
-}
-set other_names {}
-foreach pin [all_inputs] {
-  set name [get_name $pin]
-  if { $name ne $clock_port && $name ni $loop_names } {
-    lappend other_names $name
+  set other_names {}
+  foreach pin [all_inputs] {
+    set name [get_name $pin]
+    if { $name ne $clock_port && $name ni $loop_names } {
+      lappend other_names $name
+    }
   }
-}
-foreach pin [all_outputs] {
-  set name [get_name $pin]
-  if { $name ni $loop_names } {
-    lappend other_names $name
+  foreach pin [all_outputs] {
+    set name [get_name $pin]
+    if { $name ni $loop_names } {
+      lappend other_names $name
+    }
   }
+  set east_end [expr { $die_width - $pin_edge_margin }]
+  set loop_start [expr { $east_end - $loop_pin_span }]
+  place_pin -pin_name $clock_port -layer $pin_layer -location [list $east_end 0] -force_to_die_boundary
+  set_io_pin_constraint -pin_names $loop_names -region bottom:$loop_start-[expr { $east_end - 1.0 }]
+  set_io_pin_constraint -pin_names $other_names -region bottom:$pin_edge_margin-$loop_start
+  place_pins -hor_layers M4 -ver_layers $pin_layer \
+    -exclude top:* -exclude left:* -exclude right:*
 }
-set east_end [expr { $die_width - $pin_edge_margin }]
-set loop_start [expr { $east_end - $loop_pin_span }]
-place_pin -pin_name $clock_port -layer $pin_layer -location [list $east_end 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $loop_names -region bottom:$loop_start-[expr { $east_end - 1.0 }]
-set_io_pin_constraint -pin_names $other_names -region bottom:$pin_edge_margin-$loop_start
-place_pins -hor_layers M4 -ver_layers $pin_layer \
-  -exclude top:* -exclude left:* -exclude right:*
+write_pins $::env(RESULTS_DIR)/pins.txt
 
 # Taps double as end caps, so each row piece beside a macro, however short,
 # has a tap at both ends.

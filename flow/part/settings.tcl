@@ -1,7 +1,9 @@
 # Partition layout settings, by stage
 
-# floorplan: outline in um by tables per partition (T = 3 is our own estimate)
-set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 61.0}}
+# floorplan: outline in um by tables per partition (T = 3 and 4 are our own
+# estimates). At T = 5 the width is the macro row's, and the height gives 225
+# rows, which puts the final revision's routed layout at 55% of the core.
+set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 61.83}}
 set core_margin 0.54
 set site asap7sc7p5t
 
@@ -16,9 +18,8 @@ set row_west_margin 2.0
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 
-# The tables stand on a multiple of 2.16 um, where rows (0.27) and M4 tracks
-# (0.048) meet, so that their M4 pins lie on tracks.
-set macro_y_grid 2.16
+# The macros stand on the M4 track pitch, so that their M4 pins lie on
+# tracks. Rows stop at the halo below them.
 set macro_pin_pitch 0.048
 
 # pins, all on the south edge
@@ -44,8 +45,10 @@ set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 # M6 carries the read data across the macro row, and a strap shuts the
 # register file pins beneath it off from M6. With straps every 5.4 um the
 # router left about 25 violations at the pins under them, so they stand
-# twice as far apart, as at the top.
-set strap_m6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
+# twice as far apart, as at the top. The top feeds each of them beside the
+# partition's centre line, so they are made as wide as the pins below allow:
+# at 0.544 um the router left 46 violations at the register file pins.
+set strap_m6 {-width 0.416 -spacing 0.096 -pitch 10.8 -offset 0.513}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9}
 
 # The macros' grids stop inside the keep-outs, so that the rails of the row
@@ -77,10 +80,29 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_lead 25
 set macro_clock_tries 4
 
+# At the slow corner the register files are then held this far (ps) ahead of
+# the registers' mean by delay buffers of their own, on the global routes.
+# With the lead of 60 ps and more that the fast corner's aim gave, they set
+# the flat skew at 95 to 105 ps against its limit of 100, while their read
+# paths to the match outputs had 59 ps of setup slack to give. At 45 ps the
+# flat skew was 74 and 78 ps.
+set macro_clock_lead_slow 35
+set macro_delay_buffer BUFx4_ASAP7_75t_SL
+set macro_delay_limit 6
+
 # Timing repair, in ps. The top's flat timing wants 4 to 6 ps of hold slack
 # left in the partition, and extraction after routing took about 2 ps off
 # the global routes' hold slack.
 set hold_margin 7
+
+# ECO round on the routed layout, in ps. The top's flat timing reads hold
+# inside a partition 4 to 6 ps worse than the partition's own run does.
+set eco_setup_margin 10
+set eco_hold_margin 12
+# On the routed layout a cell may grow or change its threshold voltage, but
+# not shrink or be copied: area recovery there shrank 235 cells of one
+# partition, and the new wires took 7 ps off its worst path.
+set eco_repair_options {-skip_size_down -skip_gate_cloning -skip_pin_swap}
 
 # fill: filler cells alone, because decap cells added after routing can
 # break spacing to the wires, in every Vt so that each gap matches its

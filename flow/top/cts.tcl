@@ -253,23 +253,19 @@ foreach {leaf iterm} $partition_leaves {
 detailed_placement
 estimate_parasitics -placement
 
-# The partitions' own clock spread at the slow corner, from the partition
-# flow's clock report: the top's registers aim at its middle.
+# The partitions' registers' mean insertion at the slow corner, from the
+# partition flow's clock report, is the top's registers' aim.
 set report [open $::env(PART_CLOCK_REPORT)]
-set part_registers ""
-set part_macros ""
+set offset ""
 foreach line [split [read $report] "\n"] {
-  if { [regexp {^slow\s+registers\s+\d+\s+\S+\s+\S+\s+(\S+)} $line -> latest] } {
-    set part_registers $latest
-  } elseif { [regexp {^slow\s+register files\s+\d+\s+(\S+)} $line -> earliest] } {
-    set part_macros $earliest
+  if { [regexp {^slow\s+registers\s+\d+\s+\S+\s+(\S+)} $line -> mean] } {
+    set offset $mean
   }
 }
 close $report
-if { $part_registers eq "" || $part_macros eq "" } {
+if { $offset eq "" } {
   error "no slow corner figures in $::env(PART_CLOCK_REPORT)"
 }
-set offset [expr { ($part_macros + $part_registers) / 2.0 }]
 
 # Delay chain: the loads of the port net that belong to the early side move
 # behind one more buffer at a time, until the two sides meet within half a

@@ -131,30 +131,45 @@ foreach name [concat $partitions $base_macros $metadata_macros] {
 }
 
 # Clock and reset come from the core spine at the northeast corner. They
-# stand over the northeast partition, so they are M7 pins.
+# stand over the northeast partition, so they are M7 pins, in the middle of
+# the gap between two pairs of M7 supply straps. The final revision takes
+# all of the base revision's pins.
+source $flow_dir/common/pins.tcl
+source $flow_dir/top/straps.tcl
+set straps [m7_straps]
+set strap_pitch [dict get $straps pitch]
+set pair_width [expr { 2 * $strap_m7_width + $strap_m7_spacing }]
+set gap_start [expr { [dict get $straps offset] + $pair_width }]
+set gap [expr { round(($die_width - $clock_pin_inset - $gap_start - ($strap_pitch - $pair_width) / 2) / $strap_pitch) }]
+set gap_middle [expr { $gap_start + $gap * $strap_pitch + ($strap_pitch - $pair_width) / 2 }]
 set m7_pitch [ord::dbu_to_microns [[$tech findLayer $clock_pin_layer] getPitch]]
-set clock_x [expr { $die_width - $clock_pin_inset }]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_height] \
-  -force_to_die_boundary
-place_pin -pin_name rst_n -layer $clock_pin_layer \
-  -location [list [expr { $clock_x - 8 * $m7_pitch }] $die_height] -force_to_die_boundary
+set clock_x [expr { $gap_middle + 4 * $m7_pitch }]
+if { [info exists ::env(PIN_SOURCE)] } {
+  puts "[copy_pins $::env(PIN_SOURCE)] pins as in $::env(PIN_SOURCE)"
+} else {
+  place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $die_height] \
+    -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $clock_pin_layer \
+    -location [list [expr { $clock_x - 8 * $m7_pitch }] $die_height] -force_to_die_boundary
 
-# Every other port within the strip, since no horizontal wire may cross a
-# partition: west and east by interface, south between the base and
-# metadata macros.
-proc port_names { patterns } {
-  set names {}
-  foreach pin [get_ports $patterns] {
-    lappend names [get_name $pin]
+  # Every other port within the strip, since no horizontal wire may cross a
+  # partition: west and east by interface, south between the base and
+  # metadata macros.
+  proc port_names { patterns } {
+    set names {}
+    foreach pin [get_ports $patterns] {
+      lappend names [get_name $pin]
+    }
+    return $names
   }
-  return $names
+  set strip_top [expr { $strip - $pin_margin }]
+  set_io_pin_constraint -pin_names [port_names {req_* pred_*}] -region left:$pin_margin-$strip_top
+  set_io_pin_constraint -pin_names [port_names {cfg_* scan_*}] -region right:$pin_margin-$strip_top
+  set_io_pin_constraint -pin_names [port_names {upd_* fl_*}] -region bottom:$south_start-$south_end
+  lassign $edge_pin_layers horizontal_layer vertical_layer
+  place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -exclude top:*
 }
-set strip_top [expr { $strip - $pin_margin }]
-set_io_pin_constraint -pin_names [port_names {req_* pred_*}] -region left:$pin_margin-$strip_top
-set_io_pin_constraint -pin_names [port_names {cfg_* scan_*}] -region right:$pin_margin-$strip_top
-set_io_pin_constraint -pin_names [port_names {upd_* fl_*}] -region bottom:$south_start-$south_end
-lassign $edge_pin_layers horizontal_layer vertical_layer
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -exclude top:*
+write_pins $::env(RESULTS_DIR)/pins.txt
 
 # Taps double as end caps, so every row piece in the channels has a tap at
 # both ends. Rows stop a keep-out short of every partition and macro.

@@ -1,7 +1,7 @@
 # Top power grid. Rails and M5/M6 straps feed the strip, and M7 straps run
 # over the whole die as the top's supply pins. The M7 straps land on the
-# partitions' M6 supply pins, and M5 straps on the register files' M4 supply
-# stripes.
+# partitions' M6 supply pins, a VDD and VSS pair astride each partition's
+# centre line, and M5 straps on the register files' M4 supply stripes.
 
 source [file dirname [file dirname [file normalize [info script]]]]/common/load.tcl
 load_stage 3_scan_swap
@@ -17,7 +17,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6
-add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -extend_to_boundary
+source $flow_dir/top/straps.tcl
+set straps [m7_straps]
+puts [format "M7 straps: pitch %.3f um, offset %.3f um, centre lines at %s um, %.3f um off at the east column" \
+  [dict get $straps pitch] [dict get $straps offset] [dict get $straps centres] [dict get $straps miss]]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+  -pitch [dict get $straps pitch] -offset [dict get $straps offset] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -28,9 +28,8 @@ set macro_y_grid 0.048
 set pin_track_grid {0.012 0.048}
 set edge_pin_layers {M4 M5}
 set clock_pin_layer M7
-# The clock and reset pins stand between two M7 supply straps. At 4 um the
-# clock pin touched the strap at 326 um, the reset pin lay under it, and the
-# router found no access to either.
+# The clock and reset pins stand in the middle of the gap between two pairs
+# of M7 supply straps, the gap nearest this far from the east edge.
 set clock_pin_inset 6.0
 set pin_margin 2.0
 set south_pin_clearance 4.0
@@ -50,12 +49,13 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
-# M7 straps every 5.4 um, so that a partition's M6 supply stripes reach a via
-# array at least every 5.4 um. The offset gave the lowest worst drop over the
-# R0 and the mirrored copies, which meet the straps differently. At a 10.8 um
-# pitch the drop from the straps to the partitions' pins was 0.40%, and the
-# register files in the strip dropped 1.43%, close to the top's 1.5%.
-set strap_m7 {-width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.056}
+# M7 straps in VDD and VSS pairs, near this pitch, set from the placed
+# partitions (flow/top/straps.tcl). At a fixed 5.4 um pitch the centre lines
+# of the R0 partitions fell 2.3 um from the nearest VDD strap, and the static
+# drop there was 5%. The least spacing of wide M7 is 0.072 um.
+set strap_m7_width 0.544
+set strap_m7_spacing 0.072
+set strap_m7_pitch 5.4
 set m7_cut_pitch {0.08 0.08}
 set macro_grid_halo {1.0 1.0 1.0 1.0}
 
@@ -93,10 +93,13 @@ set partition_leaf_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP
 set partition_buffer_inset 3.0
 set partition_match_limit 5.0
 
-# The top's registers are aimed at the middle of the partition's own clock
-# pins (its register files early, its registers late, at the slow corner), so
-# that flat skew stays inside the spread that the partition brings. Whichever
-# side comes early is delayed by a chain of these at its root.
+# The top's registers are aimed at the partitions' registers' mean arrival,
+# to which the port budgets are referred. The register files inside the
+# partitions run ahead of it on purpose and are left out of the aim: at the
+# middle between them and the registers, the top's registers were clocked
+# about 55 ps early in flat timing, and the input paths from the branch unit
+# kept only 8 ps. Whichever side comes early is delayed by a chain of these
+# at its root.
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_limit 16
 
@@ -116,6 +119,14 @@ set hold_margin 12
 # routing: M5 closed this far (um) on either side of a register file's pin
 # column
 set pin_column_margin 0.018
+
+# ECO round on the routed layout, in ps
+set eco_setup_margin 10
+set eco_hold_margin 12
+# On the routed layout a cell may grow or change its threshold voltage, but
+# not shrink or be copied: area recovery there shrank 235 cells of one
+# partition, and the new wires took 7 ps off its worst path.
+set eco_repair_options {-skip_size_down -skip_gate_cloning -skip_pin_swap}
 
 # fill: filler cells alone, in every Vt
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
