@@ -148,6 +148,12 @@ check_targets = $(call check_pnr,$(3:.results.txt=.log),scripts/check_targets.tc
   PART_LEF=$(call check_part_lef,$(1)) PART_FIGURES=$(CHECKS_DIR)/$(1)/targets/bpu_part.results.txt \
   CLOCK_FIGURES=$(4) RESULTS_FILE=$(abspath $(3)))
 
+# Floorplan check of revision $(1), placed layout in $(2), log into $(3),
+# reference DEF $(4) for the macro placement
+floorplan_check = REVISION=$(1) RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(4),REFERENCE_DEF=$(4)) \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(3)/check.log 2>&1; \
+  status=$$?; grep -E '^(pass|FAIL|note) ' $(3)/check.log; exit $$status
+
 define check_rules
 CHECK_$(1) = $(CHECKS_DIR)/$(1)
 FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)/$(1)/flat/$$(corner)_$$(mode).results.txt))
@@ -155,7 +161,7 @@ FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_session,$(1),$(corner),$(mode)))))
 $(foreach level,bpu_part bpu_top,$(eval $(call scan_netlist,$(1),$(level))))
 
-.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) check-ir-$(1) checks-$(1)
+.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) check-floorplan-$(1) check-ir-$(1) checks-$(1)
 check-flat-$(1): $$(FLAT_$(1))
 	@$$(call check_verdict,$$^)
 
@@ -175,6 +181,13 @@ check-targets-$(1): $(CHECKS_DIR)/$(1)/flat/slow_func.results.txt
 	$$(call check_targets,$(1),bpu_top,$$(CHECK_$(1))/targets/bpu_top.results.txt,$$(abspath $$(CHECK_$(1)))/flat/slow_func.clock.txt)
 	@$$(call check_verdict,$$(CHECK_$(1))/targets/bpu_part.results.txt $$(CHECK_$(1))/targets/bpu_top.results.txt)
 
+# The partition's floorplan at placement, and the final revision's macros
+# against the base revision's
+check-floorplan-$(1):
+	mkdir -p $$(CHECK_$(1))/floorplan
+	$$(call need,$(BUILD)/bpu_part-$(1)/7_place.def $(BUILD)/bpu_part-base/7_place.def)
+	$$(call floorplan_check,$(1),$(abspath $(BUILD)/bpu_part-$(1)),$$(CHECK_$(1))/floorplan,$(if $(filter-out base,$(1)),$(abspath $(BUILD)/bpu_part-base/7_place.def)))
+
 check-ir-$(1):
 	mkdir -p $$(CHECK_$(1))/ir
 	$$(call check_ir,$(1),$$(CHECK_$(1))/ir/results.txt,$$(call part_report,$(1)))
@@ -183,7 +196,7 @@ check-ir-$(1):
 # every check, each one run to its end whatever the others gave
 checks-$(1):
 	status=0; \
-	for check in flat scan xprop targets ir; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
+	for check in flat scan xprop targets floorplan ir; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
 	exit $$$$status
 endef
 
@@ -195,8 +208,30 @@ $(foreach revision,$(REVISIONS),$(eval $(call check_rules,$(revision))))
 FAULTS = $(CHECKS_DIR)/faults
 expect_fail = grep -q "^FAIL $(2)" $(1) || { echo "NOT CAUGHT: $(2) ($(1))"; exit 1; }; echo "fails as it must: $(2)"
 
-.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-ir
-check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-ir
+.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir
+check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir
+
+# Three more rows on top of the final revision's core, which takes its
+# utilization about 0.8 points under the target: $(1) DEF in, $(2) DEF out
+grow_core = perl -0pe 'my $$top = 0; while (/^ROW \S+ \S+ \d+ (\d+) /mg) { $$top = $$1 if $$1 > $$top } \
+  my $$rows = join "", map { sprintf "ROW ROW_GROWN_%d asap7sc7p5t 540 %d N DO 2942 BY 1 STEP 54 0 ;\n", $$_, $$top + 270 * ($$_ + 1) } 0 .. 2; \
+  s/^(ROW ROW_0 [^\n]*\n)/$$1$$rows/m; s/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 1000)/me' $(1) > $(2); ! cmp -s $(1) $(2)
+
+# The final revision's placement with one register file 48 nm east of the
+# base revision's, and with a core three rows taller
+check-faults-floorplan:
+	rm -rf $(FAULTS)/floorplan && mkdir -p $(FAULTS)/floorplan/moved $(FAULTS)/floorplan/grown
+	$(call need,$(BUILD)/bpu_part-final/7_place.def $(BUILD)/bpu_part-base/7_place.def)
+	perl -pe 's/^(\s*- g_table\\\[2\\\]\.u_table\.g_way\\\[1\\\]\S+ fakeregfile_128x64 \+ FIXED \( )(\d+)/$$1.($$2 + 48)/e' \
+	  $(BUILD)/bpu_part-final/7_place.def > $(FAULTS)/floorplan/moved/7_place.def
+	! cmp -s $(BUILD)/bpu_part-final/7_place.def $(FAULTS)/floorplan/moved/7_place.def
+	$(call grow_core,$(BUILD)/bpu_part-final/7_place.def,$(FAULTS)/floorplan/grown/7_place.def)
+	-$(call floorplan_check,final,$(abspath $(FAULTS)/floorplan/moved),$(FAULTS)/floorplan/moved,$(abspath $(BUILD)/bpu_part-base/7_place.def))
+	-$(call floorplan_check,final,$(abspath $(FAULTS)/floorplan/grown),$(FAULTS)/floorplan/grown,)
+	@grep -q '^FAIL  macros placed as in the reference' $(FAULTS)/floorplan/moved/check.log \
+	  || { echo "NOT CAUGHT: moved register file"; exit 1; }; echo "fails as it must: moved register file"
+	@grep -q '^FAIL  utilization' $(FAULTS)/floorplan/grown/check.log \
+	  || { echo "NOT CAUGHT: core three rows taller"; exit 1; }; echo "fails as it must: core three rows taller"
 
 # Each partition drawing ten times its power
 check-faults-ir:
@@ -241,12 +276,13 @@ check-faults-xprop:
 
 # A layout with every RVT cell swapped for its SLVT twin, one request pin
 # moved to the east edge, one partition moved 5 um east and the die 20 um
-# taller, the base partition held to the final revision's utilization, and a
-# clock over both limits
+# taller, the final partition's core three rows taller, and a clock over
+# both limits
 check-faults-targets:
 	rm -rf $(FAULTS)/targets && mkdir -p $(FAULTS)/targets
-	$(call need,$(call check_def,bpu_part,base) $(call check_def,bpu_top,base) $(call check_part_lef,base))
-	perl -pe 's/(_ASAP7_75t_)R\b/$${1}SL/g' $(call check_def,bpu_part,base) > $(FAULTS)/targets/bpu_part.def
+	$(call need,$(call check_def,bpu_part,final) $(call check_def,bpu_top,base) $(call check_part_lef,base))
+	perl -pe 's/(_ASAP7_75t_)R\b/$${1}SL/g' $(call check_def,bpu_part,final) > $(FAULTS)/targets/bpu_part_slvt.def
+	$(call grow_core,$(FAULTS)/targets/bpu_part_slvt.def,$(FAULTS)/targets/bpu_part.def)
 	perl -0p -e 's/(_ASAP7_75t_)R\b/$${1}SL/g;' \
 	  -e 's/(- req_valid \+ NET req_valid[^;]*?\+ PLACED \( )\d+/$${1}330222/;' \
 	  -e 's/(- u_part1 bpu_part \+ FIXED \( )(\d+)/$$1.($$2 + 5000)/e;' \

@@ -46,6 +46,15 @@ BACKEND_ENV = CORNERS='slow fast' CTS_ARGS='-max_skew 20' HOLD_REPAIR_ARGS='-hol
 BACKEND_OPTIONS = --allow STA-1140,STA-1122,STA-1556,DRT-9890,ANT-9700
 BACKEND_SOURCES = flow/part/reports.tcl flow/common/load.tcl tools/stage_checks.tcl $(PART_SETTINGS) $(PART_SDC)
 
+# Parasitics of a filled layout as the sign-off command extracts them, at
+# each corner: $(1) level, $(2) revision, $(3) folder
+ECO_SIGNOFF_CORES ?= 4
+eco_parasitics = rm -rf $(3)/eco && \
+  $(SIGNOFF) run signoff/$(1).toml -D variant=$(2) -D stage=11_fill --only parasitics \
+    -j $(ECO_SIGNOFF_CORES) --out $(3)/eco > $(3)/logs/eco_parasitics.log 2>&1 \
+  || { tail -20 $(3)/logs/eco_parasitics.log; exit 1; }; \
+  test -s $(3)/eco/parasitics/SS.spef && test -s $(3)/eco/parasitics/FF.spef
+
 # GDS: the cells' layouts merged into the routed DEF by the flow scripts' own
 # merge script. The register files have no layout, and KLayout finds the LEFs
 # from the DEF's real folder.
@@ -62,14 +71,21 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7
   SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
+# The final revision keeps the base revision's pins: $(1) level, $(2) revision
+PIN_REFERENCE := base
+pin_source = $(if $(filter-out $(PIN_REFERENCE),$(2)),$(BUILD)/$(1)-$(PIN_REFERENCE)/pins.txt)
+
 define part_rules
 PART_$(1) = $(BUILD)/bpu_part-$(1)
 
 $$(PART_$(1))/synth/results/1_2_yosys.v: $$(call hashed,$$(call part_rtl,$(1)) $$(PART_SDC) flow/rtl.mk flow/bpu_part.mk tools/synth.tcl tools/orfs/synth.mk)
 	$$(call orfs_synth,bpu_part,$(1),$$(PART_$(1))/synth,$$(PART_SDC))
 
-$$(PART_$(1))/2_floorplan.odb: $$(PART_$(1))/synth/results/1_2_yosys.v $$(call hashed,flow/part/floorplan.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS) $$(PART_SDC))
-	$$(call run_stage,$$(PART_$(1)),2_floorplan,flow/part/floorplan.tcl)
+$$(PART_$(1))/2_floorplan.odb: $$(PART_$(1))/synth/results/1_2_yosys.v $$(call pin_source,bpu_part,$(1)) \
+    $$(call hashed,flow/part/floorplan.tcl flow/common/pins.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS) $$(PART_SDC))
+	$$(call run_stage,$$(PART_$(1)),2_floorplan,flow/part/floorplan.tcl,$$(addprefix PIN_SOURCE=,$$(abspath $$(call pin_source,bpu_part,$(1)))))
+
+$$(PART_$(1))/pins.txt: $$(PART_$(1))/2_floorplan.odb
 
 $$(PART_$(1))/3_scan_swap.odb: $$(PART_$(1))/2_floorplan.odb $$(call hashed,flow/common/scan_swap.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
 	$$(call run_stage,$$(PART_$(1)),3_scan_swap,flow/common/scan_swap.tcl)
@@ -105,9 +121,18 @@ $$(PART_$(1))/9_global_route.odb: $$(PART_$(1))/8_cts.odb $$(call hashed,flow/pa
 $$(PART_$(1))/10_route.odb: $$(PART_$(1))/9_global_route.odb $$(call hashed,flow/part/route.tcl $$(BACKEND_SOURCES))
 	$$(call run_stage,$$(PART_$(1)),10_route,flow/part/route.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
 
-$$(PART_$(1))/final.odb: $$(PART_$(1))/10_route.odb $$(call hashed,flow/part/final.tcl $$(BACKEND_SOURCES))
-	$$(call run_stage,$$(PART_$(1)),final,flow/part/final.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
-	test -s $$(PART_$(1))/final.v
+$$(PART_$(1))/11_fill.odb: $$(PART_$(1))/10_route.odb $$(call hashed,flow/part/fill.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),11_fill,flow/part/fill.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
+
+# ECO round on the sign-off command's own parasitics of the filled layout
+$$(PART_$(1))/eco/parasitics/SS.spef: $$(PART_$(1))/11_fill.odb
+	$$(call eco_parasitics,bpu_part,$(1),$$(PART_$(1)))
+
+$$(PART_$(1))/final.odb: $$(PART_$(1))/eco/parasitics/SS.spef \
+    $$(call hashed,flow/part/eco.tcl flow/common/eco.tcl $$(BACKEND_SOURCES))
+	$$(call run_stage,$$(PART_$(1)),final,flow/part/eco.tcl,$$(BACKEND_ENV) \
+	  ECO_PARASITICS=$$(abspath $$(PART_$(1)))/eco/parasitics,$$(BACKEND_OPTIONS))
+	test -s $$(PART_$(1))/final.v && test -s $$(PART_$(1))/final.spef
 
 $$(PART_$(1))/final.def $$(PART_$(1))/final.v: $$(PART_$(1))/final.odb
 
@@ -122,7 +147,8 @@ $$(PART_$(1))/final.gds: $$(PART_$(1))/final.odb
 	  || { tail -20 $$(PART_$(1))/logs/gds.log; exit 1; }
 	test -s $$@
 
-.PHONY: part-cts-$(1) part-global-route-$(1) part-route-$(1) part-final-$(1) part-gds-$(1)
+.PHONY: part-cts-$(1) part-global-route-$(1) part-route-$(1) part-fill-$(1) part-final-$(1) part-gds-$(1)
+part-fill-$(1): $$(PART_$(1))/11_fill.odb
 part-cts-$(1): $$(PART_$(1))/8_cts.odb
 part-global-route-$(1): $$(PART_$(1))/9_global_route.odb
 part-route-$(1): $$(PART_$(1))/10_route.odb
@@ -131,27 +157,27 @@ part-gds-$(1): $$(PART_$(1))/final.gds
 
 # The equivalence check runs in the real folder with its inputs one folder
 # below, and compares with scan held off and the scan outputs removed.
-$$(PART_$(1))/eqcheck/pass: $$(PART_$(1))/7_place.odb $$(call hashed,tools/eqcheck_netlist.tcl)
-	rm -rf $$(PART_$(1))/eqcheck && mkdir -p $$(PART_$(1))/eqcheck/ref $$(PART_$(1))/eqcheck/net
-	cp -r $$(PART_$(1))/synth/stages $$(PART_$(1))/eqcheck/stages
+$$(PART_$(1))/equivalence/pass: $$(PART_$(1))/7_place.odb $$(call hashed,tools/eqcheck_netlist.tcl)
+	rm -rf $$(PART_$(1))/equivalence && mkdir -p $$(PART_$(1))/equivalence/ref $$(PART_$(1))/equivalence/net
+	cp -r $$(PART_$(1))/synth/stages $$(PART_$(1))/equivalence/stages
 	RESULTS_DIR=$$(abspath $$(PART_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init -no_splash \
-	  tools/eqcheck_netlist.tcl > $$(PART_$(1))/eqcheck/netlist.log 2>&1 || { tail -20 $$(PART_$(1))/eqcheck/netlist.log; exit 1; }
+	  tools/eqcheck_netlist.tcl > $$(PART_$(1))/equivalence/netlist.log 2>&1 || { tail -20 $$(PART_$(1))/equivalence/netlist.log; exit 1; }
 	$(GATESYN) ref --top bpu_part $$(addprefix --lib ,$$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $$(PART_$(1))/eqcheck/ref/ref.found -o $$(PART_$(1))/eqcheck/ref/ref.v $$(call part_rtl,$(1)) \
-	  > $$(PART_$(1))/eqcheck/ref.log 2>&1 || { tail -20 $$(PART_$(1))/eqcheck/ref.log; exit 1; }
+	  --findings $$(PART_$(1))/equivalence/ref/ref.found -o $$(PART_$(1))/equivalence/ref/ref.v $$(call part_rtl,$(1)) \
+	  > $$(PART_$(1))/equivalence/ref.log 2>&1 || { tail -20 $$(PART_$(1))/equivalence/ref.log; exit 1; }
 	printf '%s\n' "input_paths:" "  - ['ref/ref.v', 'ref/ref.v.boxes']" "  - ['net/net.v', 'ref/ref.v.boxes']" \
 	  "verilog_design1_top: 'bpu_part'" "verilog_design2_top: 'bpu_part'" \
 	  "liberty_files: [$$(subst $$(space),$$(comma) ,$$(SLOW_LIBS))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "constants: {scan_en: 0}" \
 	  "hints: ['stages']" "threads: $(FLOW_THREADS)" "budget_wall_s: 900" "report_json: 'report.json'" \
-	  > $$(PART_$(1))/eqcheck/job.yaml
-	cd "$$$$(realpath $$(PART_$(1))/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  > $$(PART_$(1))/equivalence/job.yaml
+	cd "$$$$(realpath $$(PART_$(1))/equivalence)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 eqcheck.log; echo "equivalence check failed"; exit 1; }
-	tail -5 $$(PART_$(1))/eqcheck/eqcheck.log
+	tail -5 $$(PART_$(1))/equivalence/eqcheck.log
 	touch $$@
 
-.PHONY: part-eqcheck-$(1)
-part-eqcheck-$(1): $$(PART_$(1))/eqcheck/pass
+.PHONY: part-equivalence-$(1)
+part-equivalence-$(1): $$(PART_$(1))/equivalence/pass
 endef
 
 define top_rules
@@ -167,5 +193,5 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call part_rules,$(revision))))
 $(foreach revision,$(REVISIONS),$(eval $(call top_rules,$(revision))))
 
-.PHONY: ci-eqcheck
-ci-eqcheck: part-eqcheck-base
+.PHONY: ci-equivalence
+ci-equivalence: part-equivalence-base

@@ -15,6 +15,7 @@ set checks {
   8_cts          {clocked timed power_grid placement}
   9_global_route {clocked timed power_grid placement}
   10_route       {routed route_violations antennas}
+  11_fill        {clocked timed power_grid placement routed route_violations antennas}
   final          {clocked timed power_grid placement routed route_violations antennas}
 }
 check_run [dict get $checks $::env(STAGE)]

@@ -28,10 +28,11 @@ top_run = mkdir -p $(1)/logs $(1)/reports && \
 
 # A layout stage runs under the stage checks, like the partition's, and a
 # report runs plain: $(1) folder, $(2) revision, $(3) stage, $(4) script,
-# and for a report $(5) the file that it writes. The partitions are timing
+# and for a stage $(5) more of its environment, for a report the file that
+# it writes. The partitions are timing
 # views here, whose inputs laypnr warns it cannot follow inside (STA-3792,
 # STA-3793). Those two pass, and the flat loop report times the inside.
-top_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,--no-guess --allow STA-3792$(comma)STA-3793,tools/stage_checks.tcl)
+top_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,--no-guess --allow STA-3792$(comma)STA-3793,tools/stage_checks.tcl,$(5))
 top_report = $(call top_run,$(1),$(2),$(3),$(4),$(5),,$(4))
 
 # From the clock tree on, a stage times and repairs at the slow and the fast
@@ -40,7 +41,7 @@ top_report = $(call top_run,$(1),$(2),$(3),$(4),$(5),,$(4))
 # unconstrained endpoints (STA-9764). That passes here, and each stage fails
 # on any other unconstrained endpoint by a check of its own.
 TOP_BACKEND_OPTIONS = --no-guess --allow STA-3792$(comma)STA-3793$(comma)STA-9764$(comma)$(subst --allow ,,$(BACKEND_OPTIONS))
-top_backend_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,$(TOP_BACKEND_OPTIONS),tools/stage_checks.tcl,$(BACKEND_ENV))
+top_backend_stage = $(call top_run,$(1),$(2),$(3),$(4),$(1)/$(3).odb,$(TOP_BACKEND_OPTIONS),tools/stage_checks.tcl,$(BACKEND_ENV) $(5))
 TOP_BACKEND_SOURCES = flow/top/reports.tcl flow/part/reports.tcl $(TOP_STAGE_SOURCES)
 
 TOP_STAGE_SOURCES = flow/common/load.tcl flow/common/platform.tcl flow/top/settings.tcl tools/stage_checks.tcl $(TOP_SDC)
@@ -70,13 +71,16 @@ $$(TOP_DIR_$(1))/synth/netlist.sha: $$(ABSTRACT_DIR_$(1))/bpu_part_WC.lib FORCE
 	  || sha1sum $$(TOP_DIR_$(1))/synth/results/1_2_yosys.v > $$@
 
 $$(TOP_DIR_$(1))/2_floorplan.odb: $$(TOP_DIR_$(1))/synth/netlist.sha $$(ABSTRACT_DIR_$(1))/bpu_part.lef \
-    $$(call hashed,flow/top/floorplan.tcl $(TOP_STAGE_SOURCES))
-	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),2_floorplan,flow/top/floorplan.tcl)
+    $$(call pin_source,bpu_top,$(1)) \
+    $$(call hashed,flow/top/floorplan.tcl flow/top/straps.tcl flow/common/pins.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),2_floorplan,flow/top/floorplan.tcl,$$(addprefix PIN_SOURCE=,$$(abspath $$(call pin_source,bpu_top,$(1)))))
+
+$$(TOP_DIR_$(1))/pins.txt: $$(TOP_DIR_$(1))/2_floorplan.odb
 
 $$(TOP_DIR_$(1))/3_scan_swap.odb: $$(TOP_DIR_$(1))/2_floorplan.odb $$(call hashed,flow/common/scan_swap.tcl $(TOP_STAGE_SOURCES))
 	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),3_scan_swap,flow/common/scan_swap.tcl)
 
-$$(TOP_DIR_$(1))/4_pdn.odb: $$(TOP_DIR_$(1))/3_scan_swap.odb $$(call hashed,flow/top/pdn.tcl $(TOP_STAGE_SOURCES))
+$$(TOP_DIR_$(1))/4_pdn.odb: $$(TOP_DIR_$(1))/3_scan_swap.odb $$(call hashed,flow/top/pdn.tcl flow/top/straps.tcl $(TOP_STAGE_SOURCES))
 	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),4_pdn,flow/top/pdn.tcl)
 
 $$(TOP_DIR_$(1))/5_global_place.odb: $$(TOP_DIR_$(1))/4_pdn.odb $$(call hashed,flow/top/global_place.tcl $(TOP_STAGE_SOURCES))
@@ -122,8 +126,18 @@ $$(TOP_DIR_$(1))/9_global_route.odb: $$(TOP_DIR_$(1))/8_cts.odb $$(call hashed,f
 $$(TOP_DIR_$(1))/10_route.odb: $$(TOP_DIR_$(1))/9_global_route.odb $$(call hashed,flow/top/route.tcl $$(TOP_BACKEND_SOURCES))
 	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),10_route,flow/top/route.tcl)
 
-$$(TOP_DIR_$(1))/final.odb: $$(TOP_DIR_$(1))/10_route.odb $$(call hashed,flow/top/final.tcl $$(TOP_BACKEND_SOURCES))
-	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),final,flow/top/final.tcl)
+$$(TOP_DIR_$(1))/11_fill.odb: $$(TOP_DIR_$(1))/10_route.odb $$(call hashed,flow/top/fill.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),11_fill,flow/top/fill.tcl)
+
+# ECO round on the sign-off command's own parasitics, as in the partition.
+# The partition's whole sign-off run comes first, because the top's
+# configuration reads its report.
+$$(TOP_DIR_$(1))/eco/parasitics/SS.spef: $$(TOP_DIR_$(1))/11_fill.odb
+	$$(call eco_parasitics,bpu_top,$(1),$$(TOP_DIR_$(1)))
+
+$$(TOP_DIR_$(1))/final.odb: $$(TOP_DIR_$(1))/eco/parasitics/SS.spef \
+    $$(call hashed,flow/top/eco.tcl flow/common/eco.tcl $$(TOP_BACKEND_SOURCES))
+	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),final,flow/top/eco.tcl,ECO_PARASITICS=$$(abspath $$(TOP_DIR_$(1)))/eco/parasitics)
 	test -s $$(TOP_DIR_$(1))/final.v && test -s $$(TOP_DIR_$(1))/final.spef
 
 $$(TOP_DIR_$(1))/final.def $$(TOP_DIR_$(1))/final.v $$(TOP_DIR_$(1))/final.spef: $$(TOP_DIR_$(1))/final.odb
@@ -151,7 +165,8 @@ $$(TOP_DIR_$(1))/%.png: $$(TOP_DIR_$(1))/%.odb $$(call hashed,flow/top/image.tcl
 	  || { tail -20 $$(@:.png=.image.log); exit 1; }
 	test -s $$@
 
-.PHONY: top-cts-$(1) top-global-route-$(1) top-route-$(1) top-final-$(1) top-gds-$(1)
+.PHONY: top-cts-$(1) top-global-route-$(1) top-route-$(1) top-fill-$(1) top-final-$(1) top-gds-$(1)
+top-fill-$(1): $$(TOP_DIR_$(1))/11_fill.odb
 top-cts-$(1): $$(TOP_DIR_$(1))/8_cts.odb
 top-global-route-$(1): $$(TOP_DIR_$(1))/9_global_route.odb
 top-route-$(1): $$(TOP_DIR_$(1))/10_route.odb
