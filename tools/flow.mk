@@ -134,7 +134,7 @@ $$(PART_$(1))/final.odb: $$(PART_$(1))/eco/parasitics/SS.spef \
 	  ECO_PARASITICS=$$(abspath $$(PART_$(1)))/eco/parasitics,$$(BACKEND_OPTIONS))
 	test -s $$(PART_$(1))/final.v && test -s $$(PART_$(1))/final.spef
 
-$$(PART_$(1))/final.def $$(PART_$(1))/final.v: $$(PART_$(1))/final.odb
+$$(PART_$(1))/final.def $$(PART_$(1))/final.v $$(PART_$(1))/reports/final.clock.rpt: $$(PART_$(1))/final.odb
 
 $$(PART_$(1))/final.gds: $$(PART_$(1))/final.odb
 	mkdir -p $$(PART_$(1))/objects
