@@ -1,5 +1,5 @@
 # Erice-BPU partition, both revisions
-include = "signoff/bpu_part.limits.toml"
+include = ["signoff/bpu_part.limits.toml", "signoff/revisions/bpu_part-$variant.toml"]
 name = "bpu_part-$variant"
 design = "designs/bpu_part-$variant.json"
 
@@ -7,18 +7,12 @@ design = "designs/bpu_part-$variant.json"
 variant = "base"
 # The ECO round reads the parasitics of the filled layout (stage 11_fill).
 stage = "final"
-# Both revisions keep the base revision's outline and pins.
-reference = "base"
 
 [files]
 synth = "build/bpu_part-$variant/synth/results/1_2_yosys.v"
 def = "build/bpu_part-$variant/$stage.def"
 gds = "build/bpu_part-$variant/final.gds"
 
-[frozen]
-start = "build/bpu_part-$reference/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the final revision is delivered in the base revision's outline and pins"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 # Erice-BPU top, both revisions
-include = "signoff/bpu_top.limits.toml"
+include = ["signoff/bpu_top.limits.toml", "signoff/revisions/bpu_top-$variant.toml"]
 name = "bpu_top-$variant"
 design = "designs/bpu_top-$variant.json"
 
@@ -7,18 +7,12 @@ design = "designs/bpu_top-$variant.json"
 variant = "base"
 # The ECO round reads the parasitics of the filled layout (stage 11_fill).
 stage = "final"
-# Both revisions keep the base revision's outline and pins.
-reference = "base"
 
 [files]
 synth = "build/bpu_top-$variant/synth/results/1_2_yosys.v"
 def = "build/bpu_top-$variant/$stage.def"
 gds = "build/bpu_top-$variant/final.gds"
 
-[frozen]
-start = "build/bpu_top-$reference/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the final revision is delivered in the base revision's outline and pins"
 
 [[mode]]
 name = "func"

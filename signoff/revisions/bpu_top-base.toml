@@ -1,0 +1,1 @@
+# bpu_top, base revision: the reference that the final revision is held to
