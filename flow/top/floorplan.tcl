@@ -139,7 +139,7 @@ source $flow_dir/top/straps.tcl
 set straps [m7_straps]
 set strap_pitch [dict get $straps pitch]
 set pair_width [expr { 2 * $strap_m7_width + $strap_m7_spacing }]
-set gap_start [expr { [dict get $straps offset] + $pair_width }]
+set gap_start [expr { [dict get $straps offset] - $strap_m7_width / 2 + $pair_width }]
 set gap [expr { round(($die_width - $clock_pin_inset - $gap_start - ($strap_pitch - $pair_width) / 2) / $strap_pitch) }]
 set gap_middle [expr { $gap_start + $gap * $strap_pitch + ($strap_pitch - $pair_width) / 2 }]
 set m7_pitch [ord::dbu_to_microns [[$tech findLayer $clock_pin_layer] getPitch]]

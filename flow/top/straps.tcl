@@ -23,10 +23,11 @@ proc m7_straps {} {
   set steps [expr { max(1, round(($east - $west) / ($::strap_m7_pitch * $dbu))) }]
   set pitch [expr { round(double($east - $west) / $steps) }]
 
-  # gap centre on the west column's line, first strap inside the die
+  # The grid puts a strap's centre line at the offset, so a pair's gap lies
+  # half a strap and half the spacing past it, on the west column's line.
   set width [expr { round($::strap_m7_width * $dbu) }]
   set spacing [expr { round($::strap_m7_spacing * $dbu) }]
-  set offset [expr { ($west - $width - $spacing / 2) % $pitch }]
+  set offset [expr { ($west - ($width + $spacing) / 2) % $pitch }]
   return [dict create pitch [expr { double($pitch) / $dbu }] offset [expr { double($offset) / $dbu }] \
     width $::strap_m7_width spacing $::strap_m7_spacing centres [list [expr { double($west) / $dbu }] \
     [expr { double($east) / $dbu }]] miss [expr { double(($east - $west) - $steps * $pitch) / $dbu }]]
