@@ -8,4 +8,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $::env(RESULTS_DIR)/eqcheck/net/net.v
+write_verilog $::env(RESULTS_DIR)/equivalence/net/net.v
