@@ -6,9 +6,9 @@ partitions as Liberty views, so no path inside a partition is timed there,
 and its clock figures count only the top's own registers. It does not trace
 scan chains, and it measures neither the start from unknown state nor the
 floorplan targets of the whole die. Its static drop at the top takes each
-partition's whole current at one point of every supply pin, which no grid
-over the partition can reflect (see Partition pin drop). We cover these with
-five checks of our own. Each reads what the flows left in ``build/`` and rebuilds nothing.
+partition's whole current at one point of every supply pin, so we also
+spread that current along the pins (see Partition pin drop). We cover these
+with six checks of our own. Each reads what the flows left in ``build/`` and rebuilds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -35,13 +35,19 @@ five checks of our own. Each reads what the flows left in ``build/`` and rebuild
      - ``scripts/check_targets.tcl``
      - SLVT share, utilization, channels, outline, pin edges, clock
        insertion and skew
+   * - floorplan
+     - ``check-floorplan-REV``
+     - ``scripts/check_floorplan.tcl``
+     - the placed partition: layers, pins, macro row, keep-outs,
+       utilization and scan chains, and the final revision's register files
+       against the base revision's
    * - partition pin drop
      - ``check-ir-REV``
      - ``scripts/partition_pin_drop.py``
      - static drop from the top's M7 straps to the partitions' M6 supply
        pins, and with the partition's own drop added
 
-REV is ``base`` or ``final``. ``checks-REV`` runs all five and goes on past
+REV is ``base`` or ``final``. ``checks-REV`` runs all six and goes on past
 a failure. ``check-faults`` plants a fault for each check in scratch copies
 under ``build/work/checks/faults`` and passes only when every check fails on
 its fault with the item that the fault broke. The command lines are in
@@ -166,7 +172,7 @@ Targets
      - at most 28% of the cells on the die
      - the top's cells and four times the partition's
    * - ``utilization_pct``
-     - final 55% +- 2 points, base 51% +- 2 points
+     - final 55% +- 0.5 points, base 51% +- 0.5 points
      - the partition's cells, taps and macros over its core, fill left out
    * - ``channel_um``
      - every channel between partitions at most 12 um
@@ -188,25 +194,53 @@ Targets
      - latest minus earliest clock pin, the same session
 
 The base revision has the final revision's outline and about 8% less logic
-in the partition, so it is held four points lower. Two points either way
-leave room for the buffers that the clock tree and hold repair add. Until the
-top has a clock tree, both clock items fail with the plain statement that no
-tree exists. The partition's own floorplan, pins, keep-outs and chains at
-placement stay with ``scripts/check_floorplan.tcl``. The routing layers of
+in the partition, so it is held four points lower. The core is whole rows,
+and a row moves the utilization by about 0.45 points, so half a point
+either way is as tight as the outline can be set (the Erice-BPU top
+floorplan, section Die). Until the top has a clock tree, both clock items
+fail with the plain statement that no tree exists. The routing layers of
 both levels are judged by sign-off's routing check (``top_layer`` of each
 configuration), so no item here repeats them.
+
+Floorplan
+---------
+
+``scripts/check_floorplan.tcl`` holds the placed partition (``7_place.def``)
+and the flow's settings to the floorplan and scan targets: the routing
+layers and the supply pin layer of the locked limits, every signal pin on
+the south edge and on M5 with the clock and loop pins at the east end, the
+macro row (pairs facing across their channels, in line and fixed), no cell
+in a keep-out, the channels between the ways at most 60% full, the
+utilization, and two balanced chains from ``scan_in`` to ``scan_out`` over
+every scan flop with a buffered scan enable. CI runs it on the base
+revision.
+
+The utilization at placement is held to the routed targets less one point,
+50% and 54%, half a point either way, because the clock tree, hold repair
+and the ECO round add about one point after placement (1.0 and 1.1 points in
+run 011). The SLVT share is only noted here: placement has none of the RVT
+clock and hold buffers yet, and the final revision's placed share of 28.3%
+falls to about 21% once routed, where the targets check judges it.
+
+For the final revision the check also reads the base revision's placed DEF
+(``REFERENCE_DEF``) and fails unless every register file has the same
+master, place and orientation there. Its pins and outline are held to the
+base revision's by the sign-off command's frozen check, which each
+revision's configuration runs against the base revision's routed DEF.
 
 Partition pin drop
 ------------------
 
 The sign-off command's drop analysis at the top places each partition's
 whole current at the partition's centre line on each of its M6 supply
-stripes. From there it must run along 0.288 um of M6 to the nearest M7 via
-array, so the figure follows where the centre line falls between the straps:
-on ``u_part1`` and ``u_part3`` a VSS strap lies 0.11 um from it and the drop
-is 6.8 mV, on ``u_part0`` and ``u_part2`` the nearest one is 2.4 um away and
-the drop is 48.9 mV, for the same grid and current. Inside the partition the
-current reaches the M6 stripes from its own M5 straps all along their length.
+stripes. From there it runs along the stripe to the nearest M7 via array,
+so the figure follows where the centre line falls between the straps. With
+straps at a fixed pitch that was 6.8 mV on the mirrored copies and 48.9 mV
+on the R0 copies for the same grid and current (run 007), and the top's
+grid now sets a pair of straps astride every partition's centre line (the
+Erice-BPU top floorplan, section Power grid). Inside the partition the
+current reaches the M6 stripes from its own M5 straps all along their
+length.
 
 ``scripts/partition_pin_drop.py`` takes that view. It reads the partition's
 M6 supply stripes from its LEF, places them by each copy's position and
@@ -241,7 +275,7 @@ How each check fails
      - caught as
    * - flat timing
      - the core clock cut from 1176 to 900 ps in a copy of the top's SDC
-     - ``flat_setup_slow_func_ps`` at -207 ps on the base revision
+     - ``flat_setup_slow_func_ps`` at -250.9 ps on the base revision (run 011)
    * - scan shift
      - the scan enable of one flop in a copy of the partition's netlist tied
        low
@@ -258,6 +292,13 @@ How each check fails
      - ``partition_pin_drop_pct`` on the base revision
    * - targets
      - every RVT cell swapped for its SLVT twin, one request pin moved east,
-       ``u_part1`` moved 5 um east, the die 20 um taller, the base
-       partition held to 55%, and a clock file of 612 ps and 130 ps
+       ``u_part1`` moved 5 um east, the die 20 um taller, the final
+       partition's core three rows taller, and a clock file of 612 ps and
+       130 ps
      - every item of both levels, each by its key
+   * - floorplan
+     - one register file of the final revision's placement 48 nm east
+     - the register file placement against the base revision's
+   * - floorplan
+     - the final revision's placed core three rows taller
+     - the utilization, at 53.1% against 54% +- 0.5

@@ -4,7 +4,7 @@ Erice-BPU top floorplan
 The top is a landscape die of about 330 x 207 um at five tables per
 partition. The four partitions fill it in two rows of two, with a channel of
 about 10 um between the columns and between the rows, and the top's own logic
-lives in a strip about 75 um high along the south edge. The top routes up to
+lives in a strip about 73 um high along the south edge. The top routes up to
 M7 and the partitions up to M6, so the only top-level wires that pass over a
 partition are vertical M7 wires. Everything below follows from that rule,
 from the size of the register file macros and from the S2 loop, which leaves
@@ -19,11 +19,36 @@ with the partition outline at RTL freeze. Its settings are in
 Die
 ---
 
-The partition outline is 160 x 61 um at five tables, which places the final
-revision at the specification's 55% (the specification planned 160 x 76 um,
-before the partitions' logic was measured). Two columns and the channel give
-the width. The die is held to 1.6:1, and the strip takes the height that the
-two partition rows and the channel leave, down to whole rows:
+The partition outline is 160 x 61.83 um at five tables. Its width is the
+macro row's. Its height is whole rows of the core, chosen for the
+specification's 55% in the final revision with the base revision about four
+points lower, each to half a point (run 011):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - final
+   * - cells, taps and register files, routed (um2)
+     - 4,951.8
+     - 5,287.3
+   * - core of 224 rows, 158.868 x 60.48 um
+     - 51.5%
+     - 55.0%
+   * - core of 225 rows, 158.868 x 60.75 um
+     - 51.3%
+     - 54.8%
+
+One row moves the utilization by about 0.45 points. At 224 rows the base
+revision would sit 0.56 points above its 51%, so the core has 225 rows, and
+the partition is those rows plus a 0.54 um margin above and below. The
+register files stand on the M4 track pitch (0.048 um) a keep-out below the
+core's top edge, not on a coarser grid, so that the core can end on any row.
+
+Two columns and the channel give the die width. The die is held to 1.6:1,
+and the strip takes the height that the two partition rows and the channel
+leave, down to whole rows:
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +63,11 @@ two partition rows and the channel leave, down to whole rows:
      - 330.264 / 1.6, on the row grid
      - 206.55
    * - strip height
-     - 206.55 - 61 - 10 - 61, down to whole rows
-     - 74.52
+     - 206.55 - 61.83 - 10 - 61.83, down to whole rows
+     - 72.63
    * - channel between the rows
      - what the strip's rounding leaves
-     - 10.03
+     - 10.26
    * - aspect ratio
      - 330.264 / 206.55
      - 1.60
@@ -175,7 +200,7 @@ global routing of the first placed top at four tables left 4,462 gcell edges
 short of tracks, all of them at the macros and beside them. M6 straps every
 10.8 um brought that to 1,514, and a 44.55 um strip to none, so 44.5 um is
 the strip's least height. With the shorter partitions the 1.6:1 die leaves
-74.52 um, and the strip's utilization falls to about 14%.
+72.63 um, and the strip's utilization falls to about 14%.
 
 Keep-outs
 ---------
@@ -254,7 +279,7 @@ Clock tree
 The top's tree serves three kinds of clock pin: about 2,300 registers and
 clock gates of the top, the top's five register files, and the clock pins of
 the four partitions. Each partition brings its own tree behind its pin, and
-clocks its register files well ahead of its registers:
+clocks its register files ahead of its registers (run 011):
 
 .. list-table::
    :header-rows: 1
@@ -263,21 +288,38 @@ clocks its register files well ahead of its registers:
      - base
      - final
    * - register files, earliest
-     - 125
-     - 126
+     - 146.5
+     - 151.3
    * - registers, mean
-     - 193
-     - 193
+     - 193.8
+     - 197.2
    * - registers, latest
-     - 203
-     - 204
+     - 205.8
+     - 214.3
 
-Flat skew is measured from the ``clk`` port to every register and register
-file in the die, so a partition alone spends about 80 ps of the 100 ps
-allowed. The top therefore puts its own sinks inside that spread rather than
-beside it. We aim the top's registers at its middle, 164 ps after the
-partition pins at the slow corner, and read both edges from the partition
-flow's clock report (``final.clock.rpt``), so the aim follows the partition.
+The register files' lead is useful skew. Their inputs need about 50 ps of
+hold time at every corner, and each picosecond of lead at the fast corner
+is a picosecond less of hold padding on each of some 1,700 register file
+inputs per partition. Their read data feeds the match outputs and the S2 loop, which
+gains the lead as well. The partition's tree stage hangs each register file
+on the branch that clocks it closest to 25 ps ahead of the registers' mean
+at the fast corner. At the slow corner that lead grew to 45 to 75 ps, and
+with it the flat skew, since flat skew is measured from the ``clk`` port to
+every register and register file in the die: 90 and 89 ps against the
+specification's 100 ps (run 010). The global route stage therefore delays
+each register file behind BUFx4 buffers of its own until, on the global
+routes, it leads the registers' mean by about 35 ps at the slow corner
+(``macro_clock_lead_slow``). That keeps 14 to 18 ps of the lead at the
+fast corner.
+
+The port budgets are measured from the mean arrival at the registers, and
+most of the die's registers are the partitions'. We therefore aim the top's
+registers at the partitions' registers' mean, 194 and 197 ps after the
+partition pins at the slow corner, read from the partition flow's clock
+report (``final.clock.rpt``), so the aim follows the partition. Run 010 aimed
+them at the middle between the partitions' register files and registers,
+which clocked them about 55 ps before the partitions' registers in flat
+timing and left the input paths from the branch unit 8 ps of setup slack.
 
 The tree is built in three parts by ``flow/top/cts.tcl``, with the settings
 in ``flow/top/settings.tcl``:
@@ -301,8 +343,8 @@ in ``flow/top/settings.tcl``:
 
 Last, whichever side is early gets a chain of BUFx4 delay buffers at its
 root, one at a time, until the top's registers are within half a buffer of
-the aim. Both revisions needed one, the base revision on the register side
-and the final revision on the partition side.
+the aim. The final revision needed two on the register side, the base
+revision none.
 
 The leaves are not made smaller than BUFx8, because the partition's own
 tree turns a slow edge at its pin into insertion that the pin's arrival does
@@ -313,7 +355,7 @@ parasitics, because the router takes the north wires up the channel on
 other layers than the estimate assumes.
 
 Measured on the routed top with extracted parasitics (arrivals midway
-between early and late, ps):
+between early and late, ps, run 011):
 
 .. list-table::
    :header-rows: 1
@@ -324,25 +366,23 @@ between early and late, ps):
      - final, slow
      - final, fast
    * - partition clock pins
-     - 140 to 148
-     - 95 to 99
-     - 166 to 173
-     - 111 to 114
+     - 143 to 153
+     - 98 to 103
+     - 140 to 151
+     - 95 to 101
    * - top registers
-     - 302 to 322
-     - 193 to 205
-     - 311 to 335
-     - 198 to 211
+     - 319 to 337
+     - 202 to 221
+     - 314 to 349
+     - 201 to 220
    * - top register files
-     - 296 to 300
-     - 188 to 196
-     - 305 to 327
-     - 197 to 215
+     - 303 to 324
+     - 198 to 215
+     - 310 to 340
+     - 198 to 219
 
-The partition pins spread by up to 8 ps at the top, but in flat timing,
-where the edge at each pin counts too, the four partitions come within 4 ps
-of each other. Flat timing at the slow corner gives these figures against
-the specification's limits:
+Flat timing at the slow corner gives these figures against the
+specification's limits (run 011):
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +393,19 @@ the specification's limits:
      - earliest sink
      - latest sink
    * - base
-     - 371.0
-     - 89.5
-     - a register file in ``u_part2``
-     - a register in ``u_part0``
-   * - final
-     - 398.4
-     - 88.7
+     - 377.7
+     - 71.2
      - a register file in ``u_part3``
-     - a register in ``u_part0``
+     - a register in ``u_part1``
+   * - final
+     - 385.9
+     - 77.4
+     - a register file in ``u_part3``
+     - a register in ``u_part1``
+
+The final revision misses the 25 ps of room under the limit that we aimed
+at by 2.6 ps. The register files' lead is what sets it, and the next step
+down from 35 ps would give hold padding back on every register file input.
 
 Routing
 -------
@@ -377,9 +421,11 @@ pin columns under such tracks and gave about 740 markers. The global route
 stage therefore closes M5 over every register file's pin column, so that
 each pin is reached along M4, and detailed routing ends with no marker.
 
-The clock and reset pins stand 6 um from the east corner, between two M7
-supply straps. With the first strap pitch of 10.8 um, at 4 um the clock pin
-touched the strap at 326 um and the router found no access to either pin.
+The clock and reset pins stand in the middle of a gap between two pairs of
+M7 supply straps, the gap nearest 6 um from the east corner, eight M7
+tracks apart. At 4 um from the corner, with the first strap pitch of
+10.8 um, the clock pin touched a strap and the router found no access to
+either pin.
 
 Power grid
 ----------
@@ -414,27 +460,39 @@ Power grid
      - strip
    * - M7
      - vertical
-     - 0.544
-     - 5.4
+     - 0.544, VDD and VSS 0.072 apart
+     - 5.321
      - the whole die, top supply pins
 
 The M7 straps run from the south to the north edge over the partitions and
 are the top's supply pins. Where they cross a partition's M6 supply pins
-they drop vias onto them, so each partition is fed from above along its
-whole width. The straps stand every 5.4 um. The partitions lie 170.264 um
-apart, which is no whole number of pitches, so the R0 and the mirrored
-copies meet the straps at different points. The offset of 1.056 um gave the
-lowest worst drop of the four: a stripe's ends lie 0.7 to 5.2 um from the
-nearest via array.
+they drop vias onto them. The sign-off command's drop analysis places a
+partition's whole current at the partition's centre line on each M6 supply
+stripe, so the current there runs along the stripe to the nearest via
+array. With straps every 5.4 um at a fixed offset the R0 partitions' centre
+lines fell 2.3 um from the nearest VDD strap, and the drop there was 5%
+(runs 007 and 008). The grid is now set from the placed partitions
+(``flow/top/straps.tcl``): VDD and VSS straps stand in pairs at the least
+spacing of wide M7, with the gap of one pair on the west column's centre
+line, and the pitch divides the 170.264 um between the two columns' centre
+lines into 32 steps, 5.321 um each. So every copy, R0 and mirrored alike,
+has a VDD and a VSS via array 0.308 um either side of its centre line on
+every M6 stripe (0.008 um off at the east column). Inside the partition the
+M6 supply stripes are 0.416 um wide, the widest that the register file pins
+under them allow (0.544 um left 46 router violations there).
+
 The register files' M4 supply pins get vias from M5 straps every 2.16 um, as
-in the partition, which join the M6 straps. M6 straps are only needed to join M5 to M7, so they stand
-twice as far apart as M5 to leave M6 to the wires over the macros. The vias
-between M6 and M7 use a cut pitch of 0.08 um in both directions, because the
-default via arrays there break the cut spacing rule.
+in the partition, which join the M6 straps. M6 straps are only needed to
+join M5 to M7, so they stand twice as far apart as M5 to leave M6 to the
+wires over the macros. The vias between M6 and M7 use a cut pitch of
+0.08 um in both directions, because the default via arrays there break the
+cut spacing rule.
 
 The specification shares the 3% static drop between the levels, 1.5% inside
 a partition and 1.5% at the top. Sign-off feeds the top at its M7 pins, so
 the top's share covers the strip's own grid and the partitions' M6 stripes
-between the via arrays. How each is measured, and why the partitions' share
-is taken by a check of our own, is in the Erice-BPU checks beyond sign-off,
-section Partition pin drop.
+between the via arrays. With the straps astride the centre lines, sign-off's
+worst drop at the top is 1.24% on VDD in the base revision and 1.25% in the final, at the partitions (run 011; runs 007
+and 008 had 5.0% there). The Erice-BPU checks beyond sign-off, section
+Partition pin drop, give the same share with each partition's current
+spread along its stripes.

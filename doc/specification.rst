@@ -499,8 +499,11 @@ Floorplan
 
 The final outline was set at RTL freeze from the measured final-revision
 area at 55% partition utilization (run record 006): partitions of
-160 x 61 um and a die of 330.264 x 206.55 um. The figures below were the
-first estimate.
+160 x 61 um and a die of 330.264 x 206.55 um. With the core sized in whole
+rows rather than on a 2.16 um grid, the partitions became 160 x 61.83 um,
+which puts the final revision's routed layout at 54.8% and the base
+revision's at 51.3%, in the same die (run record 011). The figures below were
+the first estimate.
 
 The die is a landscape 1.6:1 rectangle, about 330 x 206 um at T = 5 (302 x
 189 um at T = 4). Four partitions of about 160 x 76 um (146 x 70 um at T =

@@ -108,3 +108,13 @@ estimates.
      - 0
      - 0
      - die 68,216; partitions PASS; tops OPEN on ir (tool)
+   * - 011
+     - both levels and revisions, from an empty build folder, after the
+       closure changes (outline, M7 straps, clock lead and aim, ECO round)
+     - GDS, ECO, sign-off, views
+     - part +21.2 / +11.7; top +33.0 / +59.7; flat +25.1 / +47.7
+     - 0
+     - part +10.1 / +10.3; top +11.9 / +12.1; flat +10.9 / +11.4
+     - 0
+     - 0
+     - partition 9,892.8 at 51.3% / 54.9%; die 68,216; all four SIGNOFF PASS
