@@ -118,3 +118,13 @@ estimates.
      - 0
      - 0
      - partition 9,892.8 at 51.3% / 54.9%; die 68,216; all four SIGNOFF PASS
+   * - 012
+     - release 1.0: ``signoff run --release`` on every level, on run 011's
+       build
+     - release sign-off
+     - as run 011
+     - 0
+     - as run 011
+     - 0
+     - 0
+     - all four SIGNOFF PASS under the release bars
