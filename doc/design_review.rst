@@ -252,3 +252,81 @@ design as it stood, and the last column says what the run showed.
        least width (bench fault ``short_reset`` shows the check failing).
        Pulses of 0.5 to 9.9 ns did not reproduce the case in the bench,
        whose requester takes its data at the falling ``cfg_clk`` edge.
+
+Release 1.1 floorplan
+---------------------
+
+The floorplan of release 1.1 (a die of at most 58,000 um2) was reviewed the
+same way before its first layout run, with the requirements and the new
+floorplan only. The cases were the register files and pins against the new
+partition edges, the routing capacity of the partition's band and of the
+strip, the M7 straps over the new columns, the clock to the farthest
+partition and the loop's wires. Those that hold are not listed: every
+register file, keep-out and pin fits at the stated coordinates, with the
+macro pins on M4 tracks and the mirrored column's pins on the top's M5
+tracks; a strap pair stands 0.006 um off each column's centre line; the
+clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The strip's least height of 44.5 um was found at four tables. At
+       five, a 45.36 um strip has about 1,140 horizontal tracks across a
+       base pair, 4% more than the 44.55 um trial. If the 850 crossing nets
+       grow with the table count to about 1,060, some 100 tracks remain for
+       the slots' read data over their partners and the pin wires, against
+       about 250 in the trial, and the die's area leaves only one more row.
+     - serious
+     - The first top in the new outline is judged at global route before
+       any detailed route. If it overflows, the strip takes its height from
+       the horizontal channel, which holds no cells.
+     - Run 013, the top's global route in both revisions.
+   * - R23
+     - The plan speaks of 768-bit histories and 53 register files where the
+       requirements give 640 bits and 45 at four tables.
+     - minor
+     - The floorplan says that five tables were chosen (run 001) and that
+       the history register holds the 640-bit global history and 128 older
+       bits for restores, as the specification does.
+     - The floorplan, sections Partition and Strip.
+   * - R24
+     - The band height, the rows above the checkpoint pair and the free
+       width at the row's west end did not follow from the coordinates when
+       read with a 1 um keep-out above and below a register file.
+     - minor
+     - The keep-outs are stated (1 um at the sides, 0.54 um above and
+       below, cut off at the core's edge) and the figures given from them:
+       a 31.46 um band, ten rows above the checkpoint pair, 13.4 um of rows
+       at the west end.
+     - The floorplan check, which holds every cell out of the keep-outs and
+       the checkpoint pair below the table row's (run 013).
+   * - R25
+     - The strip's rows above the base macros (8.9 um, not 9.2), the rows
+       of the middle gap (64.2 um between keep-outs, not 66) and the
+       strip's register file area (1,358 um2, not 1,406) were misstated.
+     - minor
+     - Figures corrected. The gap stays 2 um from the loop pins to the
+       macros' edges, as the script sets it.
+     - The targets check's strip utilization on every routed top.
+   * - R26
+     - The clock text gave 2.6 ps for the final revision's miss of its
+       25 ps skew aim (22.6 ps of room, so 2.4 ps), called the 40 ps
+       between partitions the specification's, and gave the clock pins
+       both 0.5 and 0.512 um apart.
+     - note
+     - Corrected: 2.4 ps, the 40 ps is our own share of the 100 ps limit,
+       and the pins are eight M7 tracks (0.512 um) apart.
+     - The floorplan, section Clock tree.
+   * - R27
+     - A 145.82 um core is 2,700.37 sites, so its rows end at 145.8 um.
+     - note
+     - The core is given as 2,700 sites (145.8 um, 9,644.7 um2), which
+       moves the utilization estimates by under 0.02 points.
+     - The targets check's utilization on the routed partitions.

@@ -1,54 +1,51 @@
-Erice-BPU top floorplan
-=======================
+Erice-BPU floorplan
+===================
 
-The top is a landscape die of about 330 x 207 um at five tables per
-partition. The four partitions fill it in two rows of two, with a channel of
-about 10 um between the columns and between the rows, and the top's own logic
-lives in a strip about 73 um high along the south edge. The top routes up to
-M7 and the partitions up to M6, so the only top-level wires that pass over a
-partition are vertical M7 wires. Everything below follows from that rule,
-from the size of the register file macros and from the S2 loop, which leaves
-every partition, goes through the choice and slot chain in the strip and
-comes back to every partition within one cycle.
+The die is a landscape rectangle of 303.9 x 190.1 um at 1.6:1. The four
+partitions fill it in two rows of two, with a channel of about 10 um between
+the columns and between the rows, and the top's own logic lives in a strip
+45.4 um high along the south edge. The top routes up to M7 and the partitions
+up to M6, so the only top-level wires that pass over a partition are
+vertical M7 wires. Everything below follows from that rule, from the size of
+the register file macros and from the S2 loop, which leaves every partition,
+goes through the choice and slot chain in the strip and comes back to every
+partition within one cycle.
 
-The floorplan script (``flow/top/floorplan.tcl``) reads the partition outline
-from the partition's abstract and derives the rest, so the numbers here move
-with the partition outline at RTL freeze. Its settings are in
-``flow/top/settings.tcl``.
+Release 1.0 had partitions of 160 x 61.83 um, set by a row of six register
+file pairs, in a die of 330.264 x 206.55 um (68,216 um2). The 1.6:1 ratio then
+left a strip of 72.6 um that was 14% used. Release 1.1 keeps the partition's
+core area and makes it squarer, which narrows the die and takes the surplus
+out of the strip.
+
+The floorplan scripts (``flow/part/floorplan.tcl`` and
+``flow/top/floorplan.tcl``) find the macros and pins by name and derive the
+positions below from the outlines. Their settings are in
+``flow/part/settings.tcl`` and ``flow/top/settings.tcl``.
 
 Die
 ---
 
-The partition outline is 160 x 61.83 um at five tables. Its width is the
-macro row's. Its height is whole rows of the core, chosen for the
-specification's 55% in the final revision with the base revision about four
-points lower, each to half a point (run 011):
+Four constraints set the sizes:
 
-.. list-table::
-   :header-rows: 1
+#. The partition's core must hold its cells at the specification's 55% in
+   the final revision, with the base revision about four points lower. The
+   routed cells, taps and register files of run 011 take 5,287.3 um2
+   (final) and 4,951.8 um2 (base). Cores of 9,613 to 9,701 um2 put the
+   final revision between 54.5% and 55.0% and the base between 51.0% and
+   51.5%, each within half a point of 55% and 51%.
+#. The core is whole rows of 0.27 um and the register files stand on the M4
+   pitch of 0.048 um, as in release 1.0.
+#. The strip must be at least 44.5 um high (see Strip).
+#. The die is held to 1.6:1 and must stay within 58,000 um2, so its width
+   is at most the square root of 58,000 x 1.6, 304.6 um, and a partition is
+   at most (304.6 - 10) / 2 = 147.3 um wide.
 
-   * - item
-     - base
-     - final
-   * - cells, taps and register files, routed (um2)
-     - 4,951.8
-     - 5,287.3
-   * - core of 224 rows, 158.868 x 60.48 um
-     - 51.5%
-     - 55.0%
-   * - core of 225 rows, 158.868 x 60.75 um
-     - 51.3%
-     - 54.8%
-
-One row moves the utilization by about 0.45 points. At 224 rows the base
-revision would sit 0.56 points above its 51%, so the core has 225 rows, and
-the partition is those rows plus a 0.54 um margin above and below. The
-register files stand on the M4 track pitch (0.048 um) a keep-out below the
-core's top edge, not on a coarser grid, so that the core can end on any row.
-
-Two columns and the channel give the die width. The die is held to 1.6:1,
-and the strip takes the height that the two partition rows and the channel
-leave, down to whole rows:
+A wider partition is shorter, which leaves more of the die's height to the
+strip, so the partition takes nearly the whole width that the die allows.
+At 245 rows (a core 66.15 um high) and 2,700 sites (145.8 um), the core is
+9,644.7 um2, about that of release 1.0 (9,651 um2), and the partition is the
+core plus a 0.54 um margin on every side (0.56 um at the east, where the
+width does not end on a site):
 
 .. list-table::
    :header-rows: 1
@@ -56,71 +53,119 @@ leave, down to whole rows:
    * - item
      - derivation
      - um
+   * - partition
+     - 145.8 + 1.1 by 245 x 0.27 + 2 x 0.54
+     - 146.9 x 67.23
    * - die width
-     - 160 + 10.264 + 160
-     - 330.264
+     - 146.9 + 10.112 + 146.9
+     - 303.912
    * - die height
-     - 330.264 / 1.6, on the row grid
-     - 206.55
+     - 303.912 / 1.6, up to whole rows
+     - 190.08
    * - strip height
-     - 206.55 - 61.83 - 10 - 61.83, down to whole rows
-     - 72.63
+     - 190.08 - 67.23 - 10 - 67.23, down to whole rows
+     - 45.36
    * - channel between the rows
      - what the strip's rounding leaves
      - 10.26
+   * - die area
+     - 303.912 x 190.08
+     - 57,767.6 um2
    * - aspect ratio
-     - 330.264 / 206.55
-     - 1.60
+     - 303.912 / 190.08
+     - 1.599
 
-The vertical channel comes out at 10.264 um rather than 10 because the die
-width must be a whole number of placement sites and the mirrored east column
-must bring the partitions' M5 pins back onto the top's M5 tracks. The script
-finds the first width past 330 um that does both. Both channels stay under the
-specification's 12 um. There is no ring. The partitions stand flush with the
-west, north and east edges, and the core starts two rows (0.54 um) above the
-south edge, so that the lowest M1 and M2 rails lie inside the die.
+The vertical channel comes out at 10.112 um rather than 10 because the die
+width must be a whole number of placement sites and the mirrored east
+column must bring the partitions' M5 pins back onto the top's M5 tracks. The
+top's script takes the first width past 303.8 um that does both, in steps
+of 0.432 um. The next narrower partition that keeps the strip at 44.5 um
+would need 246 rows and would gain nothing in die area, and one row more
+in height costs 0.27 um of strip. The die is 15.3% smaller than release
+1.0's. Both channels stay under the specification's 12 um. There is no ring.
+The partitions stand flush with the west, north and east edges, and the
+core starts two rows (0.54 um) above the south edge, so that the lowest M1
+and M2 rails lie inside the die.
 
-The strip must stay at least 44.5 um high (see Strip), which the script
-checks.
+With run 011's cell areas the new core gives 54.8% (final) and 51.3% (base),
+as estimates to be confirmed on the routed layouts.
 
-Partitions
-----------
+The partition keeps five tagged tables, the count that trial synthesis chose
+within the architects' three to five (run 001), so each partition has 12
+register files and the die 53, where the requirements' estimate at four
+tables was 45.
 
-Partition p stands in row p / 2 and column p mod 2:
+Partition
+---------
+
+Each partition holds ten 128x64 register files for its five tables, two
+64x64 checkpoint register files, and about 2,000 um2 of standard cells. A
+register file stands upright, because its pins run along one long side on
+M4, so it needs 8.36 um of width and 33.6 um of height (28 um for the
+checkpoint files).
 
 .. list-table::
    :header-rows: 1
 
-   * - instance
-     - place
+   * - group
+     - place (partition frame, R0)
+     - x of west edges (um)
+     - y (um)
      - orientation
-     - global tables (T = 5)
-   * - ``u_part0``
-     - south row, west
-     - R0
-     - 0 to 4
-   * - ``u_part1``
-     - south row, east
+   * - table t, way 0
+     - north row, table t's west half
+     - 14.928 + 25.92 t
+     - 32.544
      - MY
-     - 5 to 9
-   * - ``u_part2``
-     - north row, west
+   * - table t, way 1
+     - north row, table t's east half
+     - 32.288 + 25.92 t
+     - 32.544
      - R0
-     - 10 to 14
-   * - ``u_part3``
-     - north row, east
+   * - checkpoint 0
+     - logic band, southwest corner
+     - 2.54
+     - 0.576
      - MY
-     - 15 to 19
+   * - checkpoint 1
+     - logic band, southwest corner
+     - 19.9
+     - 0.576
+     - R0
 
-Every partition has its pins on its south edge, on M5, with the loop pins
-(``match_*``, ``s2_end``) and ``clk`` in the last 24 um at the east end in
-its own frame. The east column is mirrored, so all four groups of loop pins
-end up within 26 um of the vertical channel at the middle of the die. The
-south row faces the strip directly. The north row faces the horizontal
-channel, and its wires reach the strip over the south row on M7, about 71 um.
-At the specification's 65 ps for that leg the wire itself is cheap (85 um of
-M7 is about 1 kOhm and 13 fF, under 10 ps), and the rest pays for the buffers
-that drive it.
+The tables stand in one row along the north edge, a keep-out below the
+core's top edge. Keep-outs are 1 um at the sides of a register file and
+0.54 um (two rows) above and below it, and a keep-out that reaches past the
+core's edge is cut off there. Each table's two ways face each other across a 9 um
+channel that holds that table's compares, and the pairs stand back to back,
+0.2 um apart, so five pairs take 129.4 um. In release 1.0 the checkpoint pair
+stood at the west end of the same row, and the row set the partition's
+width at 160 um. The checkpoint files are off the loop: they are written
+with the folded histories of a predicted block and read back only at a
+flush. They now stand in the logic band instead, at its southwest corner,
+facing each other across a 9 um channel of their own. The band is 31.46 um
+high, from the core's bottom edge to the table row's keep-out. A 28 um file
+stands 0.036 um above the core's edge, and ten rows (2.7 um) remain between
+its keep-out and the table row's, which join the rows beside the checkpoint
+pair to the band.
+
+The table row is aligned to the east end of the core, 2 um inside it, so
+table 4 stands over the loop pins as before, and the rows that the row
+leaves free (13.4 um wide, from the core's edge to table 0's keep-out) are
+at the west end, above the checkpoint pair. That west end
+now holds the checkpoint logic, off the loop, and everything on the loop
+keeps its release 1.0 distances to the loop pins.
+
+All pins stay on the south edge on M5. The loop pins (``match_*``,
+``s2_end``) and ``clk`` take the last 24 um at the east end, from 120.9 to
+144.9 um. The other 301 signal pins take the south edge from 2 um east of
+the checkpoint pair's keep-out (31.3 um) to 120.9 um, about 0.3 um a pin,
+since a pin under the checkpoint pair would reach the band only over the
+register files. The final revision takes the base revision's pin file.
+
+The logic band under the row holds the hashes, folds, best match, update
+and checkpoint logic, as in release 1.0. It is 5.5 um taller and 13 um
+narrower than before, and the channels between the ways are unchanged.
 
 Strip
 -----
@@ -129,7 +174,8 @@ The strip holds the whole of the top's logic, from west to east in the order
 of the data flow:
 
 #. request and prediction registers at the west edge, next to their ports
-#. both threads' 768-bit histories and the restore shifter, which are most
+#. both threads' 768-bit history registers (the 640-bit global history and
+   128 older bits kept for restores) and the restore shifter, which are most
    of the top's cells and have no fixed place
 #. the four base predictor macros in two back-to-back pairs, on either side
    of a 66 um gap at the middle of the die that holds the choice across
@@ -139,44 +185,45 @@ of the data flow:
 #. the register port and its synchronisers at the east edge, next to the
    ``cfg_*`` and ``scan_*`` ports
 
-The middle gap is as wide as the south row's loop pins reach (from about 134
-to 196 um at five tables) plus 2 um on each side. The north row's loop wires
-come down over the south row at the same places, so the choice and the slot
-chain take every partition's loop pins straight from above, and the end slot
-goes back up the same way. The script finds the loop pins on the placed
-partitions and sets the gap from them.
+The middle gap is as wide as the south row's loop pins reach (from 120.9 to
+183.0 um) plus 2 um on each side to the macros, which leaves 64.2 um of rows
+between their keep-outs. The north row's loop wires come down over
+the south row at the same places, so the choice and the slot chain take
+every partition's loop pins straight from above, and the end slot goes back
+up the same way. The script finds the loop pins on the placed partitions and
+sets the gap from them.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - master
-     - x (um, from the middle)
+     - x (um)
      - orientation
      - pins face
    * - base, slot 0
      - fakeregfile_128x64
-     - -49.8
+     - 102.06
      - R0
      - west
    * - base, slot 1
      - fakeregfile_128x64
-     - -41.5
+     - 110.484
      - MY
      - the middle gap
    * - base, slot 2
      - fakeregfile_128x64
-     - +33.2
+     - 185.058
      - R0
      - the middle gap
    * - base, slot 3
      - fakeregfile_128x64
-     - +41.5
+     - 193.482
      - MY
      - east
    * - metadata
      - fakeregfile_64x64
-     - +87.9
+     - 239.922
      - R0
      - west
 
@@ -199,8 +246,22 @@ logic around the choice. With a 39 um strip and M6 straps every 5.4 um,
 global routing of the first placed top at four tables left 4,462 gcell edges
 short of tracks, all of them at the macros and beside them. M6 straps every
 10.8 um brought that to 1,514, and a 44.55 um strip to none, so 44.5 um is
-the strip's least height. With the shorter partitions the 1.6:1 die leaves
-72.63 um, and the strip's utilization falls to about 14%.
+the strip's least height. That die was 302 um wide, as wide as this one,
+but its partitions had four tables, not five. The 45.36 um strip leaves 33
+rows (8.9 um) between the macros' keep-outs and the partitions'. Over a base
+pair it has about 1,140 horizontal tracks (M6 over the macros, M2, M4 and M6
+above them), 4% more than the 44.55 um strip had. If the 850 crossing nets
+grow with the table count, that leaves about 100 tracks for the rest, so the
+first top in this outline is judged at global route before anything else.
+Should the strip overflow there, it takes its height from the horizontal
+channel, which carries only the north row's pin wires up to M7, rather than
+from the die's width.
+
+The strip's core is 303.9 x 44.8 um, 13,621 um2. Its register files take
+1,358 um2, and the top's cells took about 3,400 um2 at placement in release
+1.0, so the strip is about 35% used, against 20% (14% in cells alone) in
+release 1.0. The targets
+check reports the figure of each routed top.
 
 Keep-outs
 ---------
@@ -219,7 +280,7 @@ partitions. Cells in the horizontal channel split the loop logic between the
 strip and the channel. In a placement with rows there, the worst loop path
 crossed between the strip and the channel four times, 85 um each, and the
 loop missed by 75 ps in flat timing. With the channels empty, the same
-partitions gave 72 ps of slack. The wires to the north row are about 71 um of M7,
+partitions gave 72 ps of slack. The wires to the north row are about 77.5 um of M7,
 which the strip's buffers drive without repeaters.
 
 Taps are placed every 25 um in every row, so each cell is within the kit's
@@ -252,7 +313,7 @@ Pins
    * - north, 6 um from the east corner
      - ``clk``, ``rst_n``
      - M7
-     - two pins 0.5 um apart
+     - two pins 0.512 um apart (eight M7 tracks)
 
 The west and east pins stay within the strip because no horizontal wire can
 cross a partition. The south pins sit between the base macros and the
@@ -267,11 +328,11 @@ The core clock comes from the spine at the northeast corner, so ``clk`` and
 clock runs down on M7 over the east column to the strip. The clock pins of
 all four partitions are within 2 um of the vertical channel. The south row's
 stand at the top of the strip, right above the middle gap, and the north
-row's 71 um further up the channel. Since the channels have no rows, the
+row's 77.5 um further up the channel (71 um in release 1.0). Since the channels have no rows, the
 tree's buffers stand in the strip, and the tree reaches the north row's pins
 on M7 wires as long as those of the loop. Matched branches from the middle
-gap then hold the skew between partitions on the loop to the
-specification's 40 ps.
+gap then hold the skew between partitions on the loop to 40 ps, our own
+share of the specification's 100 ps.
 
 Clock tree
 ----------
@@ -327,7 +388,7 @@ in ``flow/top/settings.tcl``:
 #. The tree builder clocks the top's registers alone, from the port at the
    northeast corner, with SLVT buffers and a skew bound of 20 ps. The
    register files and the partitions are taken off the clock net first.
-   The tree is 9 to 11 levels deep, mostly for the 135 um climb from the
+   The tree is 9 to 11 levels deep, mostly for the 145 um climb from the
    port down to the strip and for the clock gates.
 #. Each top register file gets a leaf buffer of its own, hung on the
    ungated branch of the register tree that clocks it closest to 15 ps ahead
@@ -336,7 +397,7 @@ in ``flow/top/settings.tcl``:
 #. The partitions get a trunk of their own, which leaves the register tree
    after its first buffer. One trunk buffer at the top of the strip under
    the middle of the die drives four leaf buffers, one per partition. The
-   north row's leaves stand in the strip as well and drive their pins 71 um
+   north row's leaves stand in the strip as well and drive their pins 77.5 um
    up the vertical channel. Each leaf is sized (BUFx8, BUFx12f or BUFx16f,
    SLVT) so that its pin sees the same edge as the latest one, and a leaf
    that stays more than 5 ps early gets a delay buffer in front.
@@ -404,7 +465,7 @@ specification's limits (run 011):
      - a register in ``u_part1``
 
 The final revision misses the 25 ps of room under the limit that we aimed
-at by 2.6 ps. The register files' lead is what sets it, and the next step
+at by 2.4 ps. The register files' lead is what sets it, and the next step
 down from 35 ps would give hold padding back on every register file input.
 
 Routing
@@ -461,7 +522,7 @@ Power grid
    * - M7
      - vertical
      - 0.544, VDD and VSS 0.072 apart
-     - 5.321
+     - 5.414
      - the whole die, top supply pins
 
 The M7 straps run from the south to the north edge over the partitions and
@@ -474,10 +535,10 @@ lines fell 2.3 um from the nearest VDD strap, and the drop there was 5%
 (runs 007 and 008). The grid is now set from the placed partitions
 (``flow/top/straps.tcl``): VDD and VSS straps stand in pairs at the least
 spacing of wide M7, with the gap of one pair on the west column's centre
-line, and the pitch divides the 170.264 um between the two columns' centre
-lines into 32 steps, 5.321 um each. So every copy, R0 and mirrored alike,
+line, and the pitch divides the 157.012 um between the two columns' centre
+lines into 29 steps, 5.414 um each. So every copy, R0 and mirrored alike,
 has a VDD and a VSS via array 0.308 um either side of its centre line on
-every M6 stripe (0.008 um off at the east column). Inside the partition the
+every M6 stripe (0.006 um off at the east column). Inside the partition the
 M6 supply stripes are 0.416 um wide, the widest that the register file pins
 under them allow (0.544 um left 46 router violations there).
 
