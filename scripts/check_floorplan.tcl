@@ -102,7 +102,7 @@ check { [llength $off_layer] == 0 } "pins on $pin_layer and supply pins on $supp
 check { [llength $loop_far] == 0 } "clock and loop pins east of [um $loop_start] um ([llength $loop_far] farther west)"
 check { $supply_pins > 0 } "supply pins present ($supply_pins)"
 
-# macro row
+# table row and checkpoint pair
 set ways [dict create]
 set checkpoints [dict create]
 foreach inst [$block getInsts] {
@@ -114,25 +114,60 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set pairs [list [list [dict get $checkpoints 0] [dict get $checkpoints 1]]]
+set checkpoint_pair [list [dict get $checkpoints 0] [dict get $checkpoints 1]]
+set pairs {}
 for { set table 0 } { $table < [dict size $ways] } { incr table } {
   lappend pairs [list [dict get $ways $table 0] [dict get $ways $table 1]]
 }
-set row_top [[[lindex $pairs 1 0] getBBox] yMax]
-set previous_east 0
+set core [$block getCoreArea]
+set row_top [[[lindex $pairs 0 0] getBBox] yMax]
+set row_bottom [[[lindex $pairs 0 0] getBBox] yMin]
+set previous_east [$core xMin]
 set channel [expr { round($way_channel * $dbu) }]
-foreach pair $pairs {
+foreach pair [concat [list $checkpoint_pair] $pairs] {
   lassign $pair west_macro east_macro
   set west [$west_macro getBBox]
   set east [$east_macro getBBox]
   check { [$west_macro getOrient] eq "MY" && [$east_macro getOrient] eq "R0" } \
     "[$west_macro getName] MY and [$east_macro getName] R0, pins facing"
   check { [$east xMin] - [$west xMax] == $channel } "channel of [um [expr { [$east xMin] - [$west xMax] }]] um beside [$west_macro getName]"
+  check { [$west_macro getPlacementStatus] eq "FIRM" && [$east_macro getPlacementStatus] eq "FIRM" } "[$west_macro getName] and [$east_macro getName] fixed"
+}
+foreach pair $pairs {
+  lassign $pair west_macro east_macro
+  set west [$west_macro getBBox]
+  set east [$east_macro getBBox]
   check { [$west xMin] >= $previous_east } "[$west_macro getName] east of the pair before"
   check { abs([$west yMax] - $row_top) < 0.05 * $dbu && [$west yMax] == [$east yMax] } "[$west_macro getName] and [$east_macro getName] in the row"
-  check { [$west_macro getPlacementStatus] eq "FIRM" && [$east_macro getPlacementStatus] eq "FIRM" } "[$west_macro getName] and [$east_macro getName] fixed"
   set previous_east [$east xMax]
 }
+check { $previous_east <= [$core xMax] - round($row_east_margin * $dbu) } \
+  "table row ends [um [expr { [$core xMax] - $previous_east }]] um inside the core's east edge (at least $row_east_margin)"
+
+# The checkpoint pair stands in the logic band's southwest corner, below the
+# table row's keep-out and west of every non-loop pin.
+lassign $checkpoint_pair west_macro east_macro
+set west [$west_macro getBBox]
+set east [$east_macro getBBox]
+check { [$west xMin] == [$core xMin] + round($checkpoint_west_margin * $dbu) && [$west yMin] == [$east yMin] &&
+        [$west yMin] - [$core yMin] < round($macro_halo_y * $dbu) } \
+  "checkpoint pair at the logic band's southwest corner ([um [$west xMin]], [um [$west yMin]])"
+check { [$west yMax] + 2 * round($macro_halo_y * $dbu) <= $row_bottom } \
+  "checkpoint pair [um [expr { $row_bottom - [$west yMax] }]] um below the table row"
+set checkpoint_reach [expr { [$east xMax] + round($macro_halo_x * $dbu) }]
+set under_checkpoints {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$box yMin] == $south && [$box xMin] < $checkpoint_reach } {
+        lappend under_checkpoints [$bterm getName]
+      }
+    }
+  }
+}
+check { [llength $under_checkpoints] == 0 } \
+  "no pin under the checkpoint pair ([llength $under_checkpoints] west of [um $checkpoint_reach] um)"
+set pairs [concat [list $checkpoint_pair] $pairs]
 
 # The final revision keeps the base revision's macro placement.
 if { [info exists ::env(REFERENCE_DEF)] } {

@@ -152,6 +152,23 @@ if { $level eq "bpu_top" } {
   result [expr { abs($ratio - $aspect_target) <= $aspect_tolerance }] aspect_ratio \
     [format "die %.3f x %.3f um, %.3f:1 (%.1f:1 +- %.2f)" $width $height $ratio $aspect_target $aspect_tolerance]
 
+  # The strip is the core below the south row of partitions. Its use counts
+  # the top's cells, taps and register files; it has no target of its own.
+  set core [$block getCoreArea]
+  set strip_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+  set strip_area [expr { double([$core dx]) * ($strip_top - [$core yMin]) }]
+  set strip_used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getName] eq "bpu_part" || [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]] } {
+      continue
+    }
+    set strip_used [expr { $strip_used + double([$master getWidth]) * [$master getHeight] }]
+  }
+  lappend lines [format "note %s.strip_utilization_pct %.2f%% of the strip's core (%.3f x %.3f um) in cells, taps and register files" \
+    $name [expr { 100.0 * $strip_used / $strip_area }] [um [$core dx]] [um [expr { $strip_top - [$core yMin] }]]]
+  figure strip_utilization_pct [format %.2f [expr { 100.0 * $strip_used / $strip_area }]]
+
   # Pin edges. A pin lies on the edge that its shape touches. clk and rst_n
   # must also lie within reach of the northeast corner.
   set reach [expr { round($corner_reach_um * $dbu) }]

@@ -1,9 +1,10 @@
-# Partition floorplan: outline, macro row, pins, and taps with the macros'
-# keep-outs.
-# The register files stand upright in one row along the north edge. Each
-# table's two ways face each other across a channel that takes the table's
-# compares, the checkpoint pair sits at the west end off the loop, and all
-# pins are on the south edge with the loop pins and the clock at the east end.
+# Partition floorplan: outline, register files, pins, and taps with the
+# macros' keep-outs.
+# The tables stand upright in one row along the north edge, east-aligned, each
+# table's two ways facing each other across a channel that takes the table's
+# compares. The checkpoint pair is off the loop and stands at the southwest
+# corner of the logic band. All pins are on the south edge, with the loop pins
+# and the clock at the east end.
 
 source [file dirname [file dirname [file normalize [info script]]]]/common/load.tcl
 
@@ -62,29 +63,36 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr { $die_width - $core_margin }] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# macro row, west to east: checkpoints, then tables 0 to T-1. The shorter
-# checkpoints are aligned at the top, on an M4 track, so that the space below
-# them joins the logic band.
-set pairs [list [list [dict get $checkpoints 0] [dict get $checkpoints 1]]]
-for { set table 0 } { $table < $tables } { incr table } {
-  lappend pairs [list [dict get $ways $table 0] [dict get $ways $table 1]]
+# table row, west to east, ending a margin inside the core's east edge
+set pair_width [expr { 2 * $macro_width + $way_channel }]
+set row_width [expr { $tables * ($pair_width + $pair_gap) - $pair_gap }]
+set x [expr { floor(($die_width - $core_margin - $row_east_margin - $row_width) / $macro_pin_pitch + 1e-6) * $macro_pin_pitch }]
+if { $x - $macro_halo_x < $core_margin } {
+  error "table row starts at $x um, west of the core"
 }
-set row_top [expr { $macro_y + $table_height }]
-set x [expr { $core_margin + $row_west_margin }]
-foreach pair $pairs {
-  lassign $pair west east
-  set height [micron [[$west getMaster] getHeight]]
-  set y [expr { floor(($row_top - $height) / $macro_pin_pitch) * $macro_pin_pitch }]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-  set channel_x [expr { $x + $macro_width }]
-  set east_x [expr { $channel_x + $way_channel }]
-  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+for { set table 0 } { $table < $tables } { incr table } {
+  place_macro -macro_name [[dict get $ways $table 0] getName] -location [list $x $macro_y] -orientation MY
+  set east_x [expr { $x + $macro_width + $way_channel }]
+  place_macro -macro_name [[dict get $ways $table 1] getName] -location [list $east_x $macro_y] -orientation R0
   set x [expr { $east_x + $macro_width + $pair_gap }]
 }
-if { $x - $pair_gap + $macro_halo_x > $die_width - $core_margin } {
-  error "macro row ends at $x um, beyond the core"
+
+# Checkpoint pair at the southwest corner of the logic band, facing each other
+# across a channel of their own, on an M4 track just above the core's bottom
+set checkpoint_master [[dict get $checkpoints 0] getMaster]
+set checkpoint_width [micron [$checkpoint_master getWidth]]
+set checkpoint_height [micron [$checkpoint_master getHeight]]
+set checkpoint_x [expr { $core_margin + $checkpoint_west_margin }]
+set checkpoint_y [expr { ceil($core_margin / $macro_pin_pitch - 1e-6) * $macro_pin_pitch }]
+set checkpoint_east [expr { $checkpoint_x + 2 * $checkpoint_width + $way_channel }]
+if { $checkpoint_y + $checkpoint_height + 2 * $macro_halo_y > $macro_y } {
+  error "checkpoint pair reaches the table row"
 }
-foreach inst [concat {*}$pairs] {
+place_macro -macro_name [[dict get $checkpoints 0] getName] -location [list $checkpoint_x $checkpoint_y] -orientation MY
+place_macro -macro_name [[dict get $checkpoints 1] getName] \
+  -location [list [expr { $checkpoint_east - $checkpoint_width }] $checkpoint_y] -orientation R0
+
+foreach inst [concat {*}[lmap pair [dict values $ways] { dict values $pair }] [dict values $checkpoints]] {
   $inst setPlacementStatus FIRM
 }
 
@@ -117,7 +125,8 @@ if { [info exists ::env(PIN_SOURCE)] } {
   set loop_start [expr { $east_end - $loop_pin_span }]
   place_pin -pin_name $clock_port -layer $pin_layer -location [list $east_end 0] -force_to_die_boundary
   set_io_pin_constraint -pin_names $loop_names -region bottom:$loop_start-[expr { $east_end - 1.0 }]
-  set_io_pin_constraint -pin_names $other_names -region bottom:$pin_edge_margin-$loop_start
+  set other_start [expr { $checkpoint_east + $macro_halo_x + $pin_edge_margin }]
+  set_io_pin_constraint -pin_names $other_names -region bottom:$other_start-$loop_start
   place_pins -hor_layers M4 -ver_layers $pin_layer \
     -exclude top:* -exclude left:* -exclude right:*
 }

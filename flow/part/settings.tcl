@@ -1,9 +1,9 @@
 # Partition layout settings, by stage
 
 # floorplan: outline in um by tables per partition (T = 3 and 4 are our own
-# estimates). At T = 5 the width is the macro row's, and the height gives 225
-# rows, which puts the final revision's routed layout at 55% of the core.
-set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {160.0 61.83}}
+# estimates). At T = 5 the core is 245 rows by 145.82 um, which puts the
+# final revision's routed layout at 55% of it, in a die of 58,000 um2 at most.
+set part_outline {3 {132.0 64.0} 4 {146.0 70.0} 5 {146.9 67.23}}
 set core_margin 0.54
 set site asap7sc7p5t
 
@@ -11,10 +11,13 @@ set site asap7sc7p5t
 set table_macro_pattern {^g_table\\?\[(\d+)\\?\]\.u_table\.g_way\\?\[(\d+)\\?\]\.u_sram\.u_macro$}
 set checkpoint_macro_pattern {^u_checkpoint\.g_bank\\?\[(\d+)\\?\]\.u_sram\.u_macro$}
 
-# macro row along the north edge, in um
+# macro row along the north edge, ending this far inside the core's east
+# edge, and the checkpoint pair at the southwest corner of the logic band,
+# this far inside the core's west edge, in um
 set way_channel 9.0
 set pair_gap 0.2
-set row_west_margin 2.0
+set row_east_margin 2.0
+set checkpoint_west_margin 2.0
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 
