@@ -6,6 +6,12 @@ source [file dirname [file normalize [info script]]]/reports.tcl
 set ::clock_tree_built 1
 load_stage 8_cts
 
+# M5 closed over the register files' pin columns: with the table row on the
+# M4 pitch an M5 track ran along the way 0 files' pin edges, and 24 spacing
+# markers stayed there after two detailed routes
+source $flow_dir/common/pin_columns.tcl
+puts "M5 closed over [close_pin_columns $register_files $pin_column_margin] pin columns"
+
 set reports $::env(REPORTS_DIR)/$::env(STAGE)
 global_route -congestion_report_file $reports.congestion.rpt -verbose
 

@@ -32,9 +32,11 @@ set clock_port clk
 set loop_ports {match_hit match_dir s2_end}
 set loop_pin_span 24.0
 
-# routing
+# routing, with M5 closed this far (um) on either side of a register file's
+# pin column
 set signal_layers M2-M6
 set clock_layers M2-M6
+set pin_column_margin 0.018
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -7,34 +7,10 @@ set ::clock_tree_built 1
 load_stage 8_cts
 stage_checks {clocked timed power_grid placement}
 
-# Where an M5 track runs right over a register file's pin column, the router
-# lands vias on the pins, and their M4 enclosure comes within the end-of-line
-# and corner spacing of the macro's own M4 supply stripes (about 740 markers
-# at the two base macros that face the middle gap). M5 is closed over each
-# pin column, so every pin is reached along M4.
-set block [ord::get_db_block]
-set m5 [[ord::get_db_tech] findLayer M5]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni $register_files } {
-    continue
-  }
-  set x_min 1e12
-  set x_max -1e12
-  set y_min 1e12
-  set y_max -1e12
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set box [$iterm getBBox]
-    set x_min [expr { min($x_min, [$box xMin]) }]
-    set x_max [expr { max($x_max, [$box xMax]) }]
-    set y_min [expr { min($y_min, [$box yMin]) }]
-    set y_max [expr { max($y_max, [$box yMax]) }]
-  }
-  set margin [ord::microns_to_dbu $pin_column_margin]
-  odb::dbObstruction_create $block $m5 [expr { $x_min - $margin }] $y_min [expr { $x_max + $margin }] $y_max
-}
+# M5 closed over the register files' pin columns: about 740 markers at the two
+# base macros that face the middle gap without it
+source $flow_dir/common/pin_columns.tcl
+puts "M5 closed over [close_pin_columns $register_files $pin_column_margin] pin columns"
 
 set reports $::env(REPORTS_DIR)/$::env(STAGE)
 global_route -congestion_report_file $reports.congestion.rpt -verbose
