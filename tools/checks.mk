@@ -213,25 +213,31 @@ check-faults: check-faults-flat check-faults-scan check-faults-xprop check-fault
 
 # Three more rows on top of the final revision's core, which takes its
 # utilization about 0.8 points under the target: $(1) DEF in, $(2) DEF out
-grow_core = perl -0pe 'my $$top = 0; while (/^ROW \S+ \S+ \d+ (\d+) /mg) { $$top = $$1 if $$1 > $$top } \
-  my $$rows = join "", map { sprintf "ROW ROW_GROWN_%d asap7sc7p5t 540 %d N DO 2942 BY 1 STEP 54 0 ;\n", $$_, $$top + 270 * ($$_ + 1) } 0 .. 2; \
-  s/^(ROW ROW_0 [^\n]*\n)/$$1$$rows/m; s/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 1000)/me' $(1) > $(2); ! cmp -s $(1) $(2)
+grow_core = perl -0pe 'my ($$top, $$sites) = (0, 0); while (/^ROW \S+ \S+ \d+ (\d+) \S+ DO (\d+) /mg) { $$top = $$1 if $$1 > $$top; $$sites = $$2 if $$2 > $$sites } \
+  my $$rows = join "", map { sprintf "ROW ROW_GROWN_%d asap7sc7p5t 540 %d N DO %d BY 1 STEP 54 0 ;\n", $$_, $$top + 270 * ($$_ + 1), $$sites } 0 .. 2; \
+  s/^(ROW [^\n]*\n)/$$1$$rows/m; s/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 1000)/me' $(1) > $(2); ! cmp -s $(1) $(2)
 
 # The final revision's placement with one register file 48 nm east of the
 # base revision's, and with a core three rows taller
 check-faults-floorplan:
-	rm -rf $(FAULTS)/floorplan && mkdir -p $(FAULTS)/floorplan/moved $(FAULTS)/floorplan/grown
+	rm -rf $(FAULTS)/floorplan && mkdir -p $(FAULTS)/floorplan/moved $(FAULTS)/floorplan/grown $(FAULTS)/floorplan/raised
 	$(call need,$(BUILD)/bpu_part-final/7_place.def $(BUILD)/bpu_part-base/7_place.def)
 	perl -pe 's/^(\s*- g_table\\\[2\\\]\.u_table\.g_way\\\[1\\\]\S+ fakeregfile_128x64 \+ FIXED \( )(\d+)/$$1.($$2 + 48)/e' \
 	  $(BUILD)/bpu_part-final/7_place.def > $(FAULTS)/floorplan/moved/7_place.def
 	! cmp -s $(BUILD)/bpu_part-final/7_place.def $(FAULTS)/floorplan/moved/7_place.def
 	$(call grow_core,$(BUILD)/bpu_part-final/7_place.def,$(FAULTS)/floorplan/grown/7_place.def)
+	perl -pe 's/^(\s*- u_checkpoint\.g_bank\\\[0\\\]\.u_sram\.u_macro fakeregfile_64x64 \+ FIXED \( \d+ )(\d+)/$$1.($$2 + 1008)/e' \
+	  $(BUILD)/bpu_part-base/7_place.def > $(FAULTS)/floorplan/raised/7_place.def
+	! cmp -s $(BUILD)/bpu_part-base/7_place.def $(FAULTS)/floorplan/raised/7_place.def
 	-$(call floorplan_check,final,$(abspath $(FAULTS)/floorplan/moved),$(FAULTS)/floorplan/moved,$(abspath $(BUILD)/bpu_part-base/7_place.def))
 	-$(call floorplan_check,final,$(abspath $(FAULTS)/floorplan/grown),$(FAULTS)/floorplan/grown,)
+	-$(call floorplan_check,base,$(abspath $(FAULTS)/floorplan/raised),$(FAULTS)/floorplan/raised,)
 	@grep -q '^FAIL  macros placed as in the reference' $(FAULTS)/floorplan/moved/check.log \
 	  || { echo "NOT CAUGHT: moved register file"; exit 1; }; echo "fails as it must: moved register file"
 	@grep -q '^FAIL  utilization' $(FAULTS)/floorplan/grown/check.log \
 	  || { echo "NOT CAUGHT: core three rows taller"; exit 1; }; echo "fails as it must: core three rows taller"
+	@grep -q '^FAIL  checkpoint pair at the logic band' $(FAULTS)/floorplan/raised/check.log \
+	  || { echo "NOT CAUGHT: checkpoint pair raised 1 um"; exit 1; }; echo "fails as it must: checkpoint pair raised 1 um"
 
 # Each partition drawing ten times its power
 check-faults-ir:

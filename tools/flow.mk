@@ -113,7 +113,7 @@ $$(PART_$(1))/8_cts.odb: $$(PART_$(1))/7_place.odb $$(call hashed,flow/part/cts.
 # laypnr ends a global route with overflow without an error, where it sees
 # tracks left for detailed routing, so the stage reads the total off the
 # final congestion report.
-$$(PART_$(1))/9_global_route.odb: $$(PART_$(1))/8_cts.odb $$(call hashed,flow/part/global_route.tcl $$(BACKEND_SOURCES))
+$$(PART_$(1))/9_global_route.odb: $$(PART_$(1))/8_cts.odb $$(call hashed,flow/part/global_route.tcl flow/common/pin_columns.tcl $$(BACKEND_SOURCES))
 	$$(call run_stage,$$(PART_$(1)),9_global_route,flow/part/global_route.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
 	awk '/^Total / { overflow = $$$$NF } END { if (overflow != "0") { print "global route overflow: " overflow; exit 1 } }' \
 	  $$(PART_$(1))/logs/9_global_route.log

@@ -118,7 +118,7 @@ $$(TOP_DIR_$(1))/8_cts.odb: $$(TOP_DIR_$(1))/7_place.odb $(BUILD)/bpu_part-$(1)/
 
 # laypnr ends a global route with overflow without an error, so the stage
 # reads the total off the final congestion report, as the partition's does.
-$$(TOP_DIR_$(1))/9_global_route.odb: $$(TOP_DIR_$(1))/8_cts.odb $$(call hashed,flow/top/global_route.tcl $$(TOP_BACKEND_SOURCES))
+$$(TOP_DIR_$(1))/9_global_route.odb: $$(TOP_DIR_$(1))/8_cts.odb $$(call hashed,flow/top/global_route.tcl flow/common/pin_columns.tcl $$(TOP_BACKEND_SOURCES))
 	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),9_global_route,flow/top/global_route.tcl)
 	awk '/^Total / { overflow = $$$$NF } END { if (overflow != "0") { print "global route overflow: " overflow; exit 1 } }' \
 	  $$(TOP_DIR_$(1))/logs/9_global_route.log
