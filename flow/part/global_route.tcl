@@ -88,8 +88,31 @@ foreach inst [$block getInsts] {
     }
     incr delays
   }
-  puts [format "%s: %d delay buffers, clock at %.1f ps at the slow corner" [$inst getName] $delays \
-    [clock_arrival $pin slow]]
+
+  # A delay buffer moves a file by about 25 ps, which left files up to 12 ps
+  # ahead of the aim, and the earliest of them set the flat skew. The file's
+  # own leaf then takes the clock buffer size that comes closest.
+  set best [[$buffer getMaster] getName]
+  set best_error [expr { abs([clock_arrival $pin slow] - $slow_target) }]
+  foreach size $clock_buffers {
+    $buffer swapMaster [$db findMaster $size]
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    set error [expr { abs([clock_arrival $pin slow] - $slow_target) }]
+    if { $error < $best_error } {
+      set best $size
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [$db findMaster $best]
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  puts [format "%s: %d delay buffers, leaf %s, clock at %.1f ps at the slow corner" [$inst getName] $delays \
+    $best [clock_arrival $pin slow]]
 }
 
 repair_design
