@@ -19,7 +19,7 @@ report_corners $reports.before
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options \
   {*}$::env(HOLD_REPAIR_ARGS)

@@ -123,6 +123,11 @@ set pin_column_margin 0.018
 # ECO round on the routed layout, in ps
 set eco_setup_margin 10
 set eco_hold_margin 12
+# No wire is buffered for its length alone on the routed top (um). Left to its
+# own estimate, the design rule repair put 12 buffers on long restore shifter
+# selects without routes to time them by, and those paths lost 39 ps once
+# routed.
+set eco_max_wire_length 1000
 # On the routed layout a cell may grow or change its threshold voltage, but
 # not shrink or be copied: area recovery there shrank 235 cells of one
 # partition, and the new wires took 7 ps off its worst path.
