@@ -192,12 +192,16 @@ Targets
    * - ``clock_skew_ps``
      - at most 100 ps
      - latest minus earliest clock pin, the same session
+   * - ``strip_utilization_pct``
+     - none, reported as a note
+     - the top's cells, taps and register files over the core below the
+       south row of partitions, fill left out
 
 The base revision has the final revision's outline and about 8% less logic
 in the partition, so it is held four points lower. The core is whole rows,
 and a row moves the utilization by about 0.45 points, so half a point
-either way is as tight as the outline can be set (the Erice-BPU top
-floorplan, section Die). Until the top has a clock tree, both clock items
+either way is as tight as the outline can be set (the Erice-BPU floorplan,
+section Die). Until the top has a clock tree, both clock items
 fail with the plain statement that no tree exists. The routing layers of
 both levels are judged by sign-off's routing check (``top_layer`` of each
 configuration), so no item here repeats them.
@@ -209,7 +213,10 @@ Floorplan
 and the flow's settings to the floorplan and scan targets: the routing
 layers and the supply pin layer of the locked limits, every signal pin on
 the south edge and on M5 with the clock and loop pins at the east end, the
-macro row (pairs facing across their channels, in line and fixed), no cell
+table row (pairs facing across their channels, in line, fixed and ending at
+least 2 um inside the core's east edge), the checkpoint pair (facing across
+its channel at the logic band's southwest corner, below the table row's
+keep-out, and no pin under it), no cell
 in a keep-out, the channels between the ways at most 60% full, the
 utilization, and two balanced chains from ``scan_in`` to ``scan_out`` over
 every scan flop with a buffered scan enable. CI runs it on the base
@@ -238,7 +245,7 @@ so the figure follows where the centre line falls between the straps. With
 straps at a fixed pitch that was 6.8 mV on the mirrored copies and 48.9 mV
 on the R0 copies for the same grid and current (run 007), and the top's
 grid now sets a pair of straps astride every partition's centre line (the
-Erice-BPU top floorplan, section Power grid). Inside the partition the
+Erice-BPU floorplan, section Power grid). Inside the partition the
 current reaches the M6 stripes from its own M5 straps all along their
 length.
 
@@ -301,4 +308,7 @@ How each check fails
      - the register file placement against the base revision's
    * - floorplan
      - the final revision's placed core three rows taller
-     - the utilization, at 53.1% against 54% +- 0.5
+     - the utilization, at 53.3% against 54% +- 0.5
+   * - floorplan
+     - the base revision's checkpoint 0 raised 1.008 um
+     - the checkpoint pair's corner

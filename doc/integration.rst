@@ -294,7 +294,7 @@ The partitions' places are in their own frame. The static IR-drop limit is
 3% per rail (21 mV at 0.7 V) from the block's M7 pins to its cells, so the
 core's grid down to those pins counts outside it. The specification shares
 it out as 1.5% at the top and 1.5% inside each partition, because the two
-drops add (the Erice-BPU top floorplan, section Power grid). All drop
+drops add (the Erice-BPU floorplan, section Power grid). All drop
 figures are estimates.
 
 .. list-table:: Static drop per rail, run 011

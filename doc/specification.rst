@@ -497,13 +497,14 @@ R7).
 Floorplan
 ---------
 
-The final outline was set at RTL freeze from the measured final-revision
+The outline was first set at RTL freeze from the measured final-revision
 area at 55% partition utilization (run record 006): partitions of
-160 x 61 um and a die of 330.264 x 206.55 um. With the core sized in whole
-rows rather than on a 2.16 um grid, the partitions became 160 x 61.83 um,
-which puts the final revision's routed layout at 54.8% and the base
-revision's at 51.3%, in the same die (run record 011). The figures below were
-the first estimate.
+160 x 61 um and a die of 330.264 x 206.55 um, which became 160 x 61.83 um
+once the core was sized in whole rows (release 1.0, run record 011). Release
+1.1 keeps the partition's core area in a squarer outline, 146.9 x 67.23 um,
+with the checkpoint pair moved out of the table row, and the die shrinks to
+303.912 x 190.08 um (57,768 um2). The Erice-BPU floorplan derives both. The
+figures below were the first estimate.
 
 The die is a landscape 1.6:1 rectangle, about 330 x 206 um at T = 5 (302 x
 189 um at T = 4). Four partitions of about 160 x 76 um (146 x 70 um at T =
@@ -521,7 +522,8 @@ Inside a partition the macros stand upright in one row along its north edge,
 because their pins are on M4 along one long side. Each table's two ways face
 each other across a channel of about 9 um that holds that table's compares
 (way 0 mirrored, way 1 not). Pairs stand back to back. The checkpoint pair
-sits at the outer end, off the loop. The logic band below the row holds
+sits off the loop, at the outer end of the row in release 1.0 and at the
+southwest corner of the logic band from release 1.1. The logic band below the row holds
 hashes, folds, best match, update and checkpoint logic, and the pins. The
 macros need about 50 ps of hold buffering on their pins, and the channels
 leave room for it.
