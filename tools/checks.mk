@@ -290,7 +290,7 @@ check-faults-targets:
 	perl -pe 's/(_ASAP7_75t_)R\b/$${1}SL/g' $(call check_def,bpu_part,final) > $(FAULTS)/targets/bpu_part_slvt.def
 	$(call grow_core,$(FAULTS)/targets/bpu_part_slvt.def,$(FAULTS)/targets/bpu_part.def)
 	perl -0p -e 's/(_ASAP7_75t_)R\b/$${1}SL/g;' \
-	  -e 's/(- req_valid \+ NET req_valid[^;]*?\+ PLACED \( )\d+/$${1}330222/;' \
+	  -e 's/(- req_valid \+ NET req_valid[^;]*?\+ PLACED \( )\d+/$${1}303870/;' \
 	  -e 's/(- u_part1 bpu_part \+ FIXED \( )(\d+)/$$1.($$2 + 5000)/e;' \
 	  -e 's/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 20000)/me;' \
 	  $(call check_def,bpu_top,base) > $(FAULTS)/targets/bpu_top.def
