@@ -252,8 +252,9 @@ length.
 ``scripts/partition_pin_drop.py`` takes that view. It reads the partition's
 M6 supply stripes from its LEF, places them by each copy's position and
 orientation in the top's DEF, and finds the M6-M7 via arrays of the top's
-grid on each stripe. Each stripe carries an equal share of the partition's
-current, spread evenly along it in 0.5 um steps, and the via arrays connect
+grid on each stripe. Each stripe carries the partition's current in
+proportion to its length, spread evenly along it in 0.5 um steps, and the
+via arrays connect
 it to the M7 straps, which are ideal sources as in sign-off. M6 takes the
 platform's resistance per um of a minimum-width wire scaled to the stripe's
 width, and each array the platform's resistance per cut over its cuts. The
@@ -267,6 +268,12 @@ are judged:
 * ``partition_cell_drop_pct``, that share plus the partition's own drop, at
   most 3%. It bounds the drop at the partition's cells from above, since the
   two worst points need not coincide.
+
+From release 1.1 each net has a short M6 supply pin over the checkpoint
+pair, 11 um long, where the register files' own grid reaches M6. The first
+version of the script gave every pin an equal share of the current, which
+put a full stripe's current on that stub and read 1.26% at the pins in run
+014. By length the same layout reads 0.11%.
 
 The top's own cells and register files stay with the sign-off command's
 figures, which place their loads where they are.
@@ -294,7 +301,7 @@ How each check fails
      - R4: table lookups not held off during the clearing walk
      - ``xprop``: ``match_hit`` unknown from F + 2
    * - partition pin drop
-     - each partition drawing ten times its power, in a copy of its
+     - each partition drawing twenty times its power, in a copy of its
        sign-off report
      - ``partition_pin_drop_pct`` on the base revision
    * - targets

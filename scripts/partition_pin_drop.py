@@ -195,8 +195,10 @@ def main():
     for name, (x, y, orient) in sorted(instances.items()):
         origin = (x / units, y / units)
         for net in ("VDD", "VSS"):
+            # Each stripe carries the current of its length, so a short pin,
+            # such as the stub over the checkpoint pair, takes a short share.
             stripes = [place(rect, origin, orient, size) for rect in pins[net]]
-            share = current / len(stripes)
+            length = sum(stripe[2] - stripe[0] for stripe in stripes)
             drops = []
             via_count = 0
             for stripe in stripes:
@@ -207,6 +209,7 @@ def main():
                 if not taps:
                     drops.append(float("inf"))
                     continue
+                share = current * (stripe[2] - stripe[0]) / length
                 drops.append(stripe_drop(stripe, taps, share, sheet, 0.5))
             drop = max(drops)
             pct = 100.0 * drop / args.supply
