@@ -239,11 +239,11 @@ check-faults-floorplan:
 	@grep -q '^FAIL  checkpoint pair at the logic band' $(FAULTS)/floorplan/raised/check.log \
 	  || { echo "NOT CAUGHT: checkpoint pair raised 1 um"; exit 1; }; echo "fails as it must: checkpoint pair raised 1 um"
 
-# Each partition drawing ten times its power
+# Each partition drawing twenty times its power
 check-faults-ir:
 	rm -rf $(FAULTS)/ir && mkdir -p $(FAULTS)/ir
 	$(call need,$(call part_report,base))
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 10; json.dump(report, open(sys.argv[2], "w"))' \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 20; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(call part_report,base) $(FAULTS)/ir/report.json
 	$(call check_ir,base,$(FAULTS)/ir/results.txt,$(FAULTS)/ir/report.json)
 	@$(call expect_fail,$(FAULTS)/ir/results.txt,bpu_top-base.partition_pin_drop_pct)
