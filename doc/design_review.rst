@@ -287,7 +287,9 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
      - The first top in the new outline is judged at global route before
        any detailed route. If it overflows, the strip takes its height from
        the horizontal channel, which holds no cells.
-     - Run 013, the top's global route in both revisions.
+     - Runs 013 and 014: the top's global route ended with no overflow in
+       both revisions (12.5% of the routing resources used), and detailed
+       routing with no violation.
    * - R23
      - The plan speaks of 768-bit histories and 53 register files where the
        requirements give 640 bits and 45 at four tables.
@@ -306,7 +308,8 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        a 31.46 um band, ten rows above the checkpoint pair, 13.4 um of rows
        at the west end.
      - The floorplan check, which holds every cell out of the keep-outs and
-       the checkpoint pair below the table row's (run 013).
+       the checkpoint pair below the table row's (run 014), and its fault
+       with the checkpoint pair raised 1 um.
    * - R25
      - The strip's rows above the base macros (8.9 um, not 9.2), the rows
        of the middle gap (64.2 um between keep-outs, not 66) and the
@@ -314,7 +317,8 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
      - minor
      - Figures corrected. The gap stays 2 um from the loop pins to the
        macros' edges, as the script sets it.
-     - The targets check's strip utilization on every routed top.
+     - The targets check's strip utilization on every routed top (35.9% and
+       36.5% in run 014).
    * - R26
      - The clock text gave 2.6 ps for the final revision's miss of its
        25 ps skew aim (22.6 ps of room, so 2.4 ps), called the 40 ps
@@ -329,4 +333,5 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
      - note
      - The core is given as 2,700 sites (145.8 um, 9,644.7 um2), which
        moves the utilization estimates by under 0.02 points.
-     - The targets check's utilization on the routed partitions.
+     - The targets check's utilization on the routed partitions (51.13%
+       and 55.05% in run 014).

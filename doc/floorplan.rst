@@ -87,8 +87,8 @@ The partitions stand flush with the west, north and east edges, and the
 core starts two rows (0.54 um) above the south edge, so that the lowest M1
 and M2 rails lie inside the die.
 
-With run 011's cell areas the new core gives 54.8% (final) and 51.3% (base),
-as estimates to be confirmed on the routed layouts.
+With run 011's cell areas the new core gives 54.8% (final) and 51.3% (base).
+The routed layouts of run 014 came out at 55.05% and 51.13%.
 
 The partition keeps five tagged tables, the count that trial synthesis chose
 within the architects' three to five (run 001), so each partition has 12
@@ -340,7 +340,7 @@ Clock tree
 The top's tree serves three kinds of clock pin: about 2,300 registers and
 clock gates of the top, the top's five register files, and the clock pins of
 the four partitions. Each partition brings its own tree behind its pin, and
-clocks its register files ahead of its registers (run 011):
+clocks its register files ahead of its registers (run 014):
 
 .. list-table::
    :header-rows: 1
@@ -349,14 +349,14 @@ clocks its register files ahead of its registers (run 011):
      - base
      - final
    * - register files, earliest
-     - 146.5
-     - 151.3
+     - 138.2
+     - 142.0
    * - registers, mean
-     - 193.8
-     - 197.2
+     - 181.0
+     - 184.6
    * - registers, latest
-     - 205.8
-     - 214.3
+     - 187.7
+     - 194.3
 
 The register files' lead is useful skew. Their inputs need about 50 ps of
 hold time at every corner, and each picosecond of lead at the fast corner
@@ -370,13 +370,17 @@ every register and register file in the die: 90 and 89 ps against the
 specification's 100 ps (run 010). The global route stage therefore delays
 each register file behind BUFx4 buffers of its own until, on the global
 routes, it leads the registers' mean by about 35 ps at the slow corner
-(``macro_clock_lead_slow``). That keeps 14 to 18 ps of the lead at the
-fast corner.
+(``macro_clock_lead_slow``). One delay buffer moves a file by about
+25 ps, so the loop stops up to 12 ps short of its aim, and the earliest file
+sets the flat skew. The file's own leaf buffer is therefore sized last, among
+BUFx4 to BUFx16f, to the arrival closest to the aim. That took the earliest
+file of the base partition from 128.6 to 138.2 ps behind the pin, and
+keeps 14 to 18 ps of the lead at the fast corner (run 013).
 
 The port budgets are measured from the mean arrival at the registers, and
 most of the die's registers are the partitions'. We therefore aim the top's
-registers at the partitions' registers' mean, 194 and 197 ps after the
-partition pins at the slow corner, read from the partition flow's clock
+registers at the partitions' registers' mean, 181 and 185 ps after the
+partition pins at the slow corner (run 014), read from the partition flow's clock
 report (``final.clock.rpt``), so the aim follows the partition. Run 010 aimed
 them at the middle between the partitions' register files and registers,
 which clocked them about 55 ps before the partitions' registers in flat
@@ -416,7 +420,7 @@ parasitics, because the router takes the north wires up the channel on
 other layers than the estimate assumes.
 
 Measured on the routed top with extracted parasitics (arrivals midway
-between early and late, ps, run 011):
+between early and late, ps, run 014):
 
 .. list-table::
    :header-rows: 1
@@ -427,23 +431,29 @@ between early and late, ps, run 011):
      - final, slow
      - final, fast
    * - partition clock pins
-     - 143 to 153
-     - 98 to 103
-     - 140 to 151
-     - 95 to 101
+     - 142 to 154
+     - 96 to 103
+     - 164 to 176
+     - 108 to 115
    * - top registers
-     - 319 to 337
-     - 202 to 221
-     - 314 to 349
-     - 201 to 220
+     - 313 to 346
+     - 199 to 214
+     - 333 to 356
+     - 208 to 225
    * - top register files
-     - 303 to 324
-     - 198 to 215
-     - 310 to 340
-     - 198 to 219
+     - 297 to 310
+     - 192 to 199
+     - 324 to 352
+     - 203 to 228
+
+The north row's pins come out 12 ps ahead of the south row's once
+extracted, at the smallest leaf (BUFx8). A delay buffer ahead of an early
+leaf at global route overshot by about 4 ps, and in flat timing the north
+partitions then came out 8 ps late, so the leaves stay as they are (run
+013).
 
 Flat timing at the slow corner gives these figures against the
-specification's limits (run 011):
+specification's limits (run 014):
 
 .. list-table::
    :header-rows: 1
@@ -454,19 +464,19 @@ specification's limits (run 011):
      - earliest sink
      - latest sink
    * - base
-     - 377.7
-     - 71.2
+     - 370.8
+     - 73.9
      - a register file in ``u_part3``
-     - a register in ``u_part1``
+     - a top register (``u_choice``)
    * - final
-     - 385.9
-     - 77.4
+     - 389.8
+     - 67.3
      - a register file in ``u_part3``
-     - a register in ``u_part1``
+     - a register in ``u_part0``
 
-The final revision misses the 25 ps of room under the limit that we aimed
-at by 2.4 ps. The register files' lead is what sets it, and the next step
-down from 35 ps would give hold padding back on every register file input.
+Both revisions keep more than the 25 ps of room under the limit that we
+aimed at, 26.1 ps (base) and 32.7 ps (final). Release 1.0 left 28.8 and
+22.6 ps.
 
 Routing
 -------
@@ -552,8 +562,8 @@ cut spacing rule.
 The specification shares the 3% static drop between the levels, 1.5% inside
 a partition and 1.5% at the top. Sign-off feeds the top at its M7 pins, so
 the top's share covers the strip's own grid and the partitions' M6 stripes
-between the via arrays. With the straps astride the centre lines, sign-off's
-worst drop at the top is 1.24% on VDD in the base revision and 1.25% in the final, at the partitions (run 011; runs 007
-and 008 had 5.0% there). The Erice-BPU checks beyond sign-off, section
-Partition pin drop, give the same share with each partition's current
-spread along its stripes.
+between the via arrays. With the straps astride the centre lines, sign-off's worst drop at the top
+is 1.00% on VSS in the base revision and 1.01% in the final, at ``u_part1``
+(run 014; 1.24% and 1.25% in release 1.0, and 5.0% in runs 007 and 008).
+The Erice-BPU checks beyond sign-off, section Partition pin drop, give the
+same share with each partition's current spread along its stripes.

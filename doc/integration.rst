@@ -10,40 +10,42 @@ does is in the Erice-BPU interface specification, and the budgets below are
 derived in the Erice-BPU timing constraints.
 
 Measured figures name the run that made them. The layouts are those of run
-011, which built every level of both revisions from an empty build folder
-and signed them off (``make signoff``). Figures that rest on the register
+014, which built every level of both revisions from an empty build folder
+and signed them off (``make signoff``), in the outline of release 1.1. Figures that rest on the register
 files' typical-only views (power, IR drop and paths through the register
 files) are estimates.
 
 Outline
 -------
 
-The block is a rectangle of 330.264 x 206.55 um (run 011) with its origin
+The block is a rectangle of 303.912 x 190.08 um (run 014) with its origin
 at the lower-left corner, and every position in this note is in um from
 that corner. There is no ring. The partitions stand flush with the west,
 north and east edges, and the top's own logic and register files fill a
 strip along the south edge.
 
-.. list-table:: Partitions in the block (run 011)
+.. list-table:: Partitions in the block (run 014)
    :header-rows: 1
 
    * - instance
      - lower-left corner (um)
      - orientation
    * - ``u_part0``
-     - 0, 72.63
+     - 0, 45.36
      - R0
    * - ``u_part1``
-     - 170.264, 72.63
+     - 157.012, 45.36
      - MY
    * - ``u_part2``
-     - 0, 144.72
+     - 0, 122.85
      - R0
    * - ``u_part3``
-     - 170.264, 144.72
+     - 157.012, 122.85
      - MY
 
-Each partition is 160 x 61.83 um.
+Each partition is 146.9 x 67.23 um. Release 1.0 had a block of
+330.264 x 206.55 um with partitions of 160 x 61.83 um, with the same
+ports on the same edges.
 
 Pins
 ----
@@ -81,13 +83,13 @@ by ``make doc-ports``, which fails when the final revision's pins differ
 from it. The final revision's floorplan takes the base revision's pin file
 at both levels, so the table holds for both revisions, and the sign-off
 command's frozen check holds the final revision's pins, pin order and
-outline to the base revision's (run 011).
+outline to the base revision's (run 014).
 
 .. include:: ports_bpu_top.rst
 
 The partition is handed over at its own level too. Its pins lie on its
 south edge, in its own frame. The east copies are mirrored, so a pin at x
-in this table lies at 330.264 - x on the die.
+in this table lies at 303.912 - x on the die.
 
 .. include:: ports_bpu_part.rst
 
@@ -140,35 +142,36 @@ and ``cfg_clk`` are asynchronous, and the register port crosses between
 them inside the block. ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs.
 
 Both modes pass at every corner, in sign-off and in flat timing through
-the partitions (run 011).
+the partitions (run 014).
 
-.. list-table:: Margins at the slow corner (setup) and the fast corner (hold), run 011
+.. list-table:: Margins at the slow corner (setup) and the fast corner (hold), run 014
    :header-rows: 1
 
    * - paths
      - base (ps)
      - final (ps)
    * - setup, the top's own paths (sign-off)
-     - +33.0
-     - +59.7
+     - +11.1
+     - +23.0
    * - hold, the top's own paths (sign-off)
-     - +11.9
      - +12.1
+     - +12.2
    * - setup, flat through the partitions
-     - +25.1
-     - +47.7
+     - +11.2
+     - +18.7
    * - hold, flat through the partitions
      - +10.9
-     - +11.4
+     - +12.0
 
-The worst flat paths start at the branch unit's inputs, on their 640 ps
-budget: ``fl_valid`` to the top's block ID counter in the base revision,
-and ``upd_valid`` to the update read pointer in the final.
+The worst flat path of the base revision runs inside the block, from the
+flush unit's counter into a north partition's fold registers. In the final
+revision it starts at a branch unit input on its 640 ps budget, ``fl_id``
+to the request stage's clock gate enable.
 
 Clock
 -----
 
-``clk`` enters on M7 at the north edge at x = 322.384 um, about 8 um from
+``clk`` enters on M7 at the north edge at x = 298.384 um, about 5.5 um from
 the northeast corner, above ``u_part3``, with ``rst_n`` 0.512 um west of
 it. The top's tree takes it down to the strip and
 out to the four partitions' clock pins, and each partition has its own tree
@@ -185,20 +188,20 @@ levels, at the slow corner:
      - limit (ps)
      - run
    * - insertion delay, to the latest clock pin
-     - 377.7
-     - 385.9
+     - 370.8
+     - 389.8
      - 595
-     - 011
+     - 014
    * - skew over all of them
-     - 71.2
-     - 77.4
+     - 73.9
+     - 67.3
      - 100
-     - 011
+     - 014
    * - mean arrival at the top's registers, midway between early and late
-     - 328.0
-     - 326.5
+     - 322.9
+     - 345.4
      -
-     - 011
+     - 014
 
 The budgets count from that mean arrival, so the core's tree must deliver
 ``clk`` to the pin earlier than to the neighbours' registers by as much.
@@ -244,7 +247,7 @@ shift and also opens every clock gate.
 The scan flops have an inverting output only, so a bit leaves its chain
 inverted once for every flop and inverter on the way. The scan shift check
 traced every chain and shifted a pattern through each at 10 ns on both
-revisions (run 011): 768 flops in each partition chain, 2,285 in the top's
+revisions (run 014): 768 flops in each partition chain, 2,285 in the top's
 ``clk`` chain and 3 in its ``cfg_clk`` chain in the base revision, and
 973 flops in each partition chain with the same two top chains in the final. The check is described in the Erice-BPU
 checks beyond sign-off, section Scan shift.
@@ -257,7 +260,7 @@ which run the whole height of the die. They cross the partitions and drop
 vias onto the partitions' own M6 supply pins, so every partition is fed
 from above along its whole width.
 
-.. list-table:: Supply pins (run 011)
+.. list-table:: Supply pins (run 014)
    :header-rows: 1
 
    * - level
@@ -269,26 +272,29 @@ from above along its whole width.
      - VSS
      - M7, vertical
      - 0.544
-     - centre x = 5.198 + 5.321k, k = 0 to 61
+     - centre x = 2.76 + 5.414k, k = 0 to 55
    * - ``bpu_top``
      - VDD
      - M7, vertical
      - 0.544
-     - centre x = 5.814 + 5.321k, k = 0 to 60
+     - centre x = 3.376 + 5.414k, k = 0 to 55
    * - ``bpu_part``
      - VSS
-     - M6, horizontal, x = 0.54 to 159.408
+     - M6, horizontal, x = 0.54 to 146.34
      - 0.416
-     - lower edge y = 0.845 + 10.8k, k = 0 to 5
+     - lower edge y = 0.845 + 10.8k, k = 0 to 6
    * - ``bpu_part``
      - VDD
-     - M6, horizontal, x = 0.54 to 159.408
+     - M6, horizontal, x = 0.54 to 146.34
      - 0.416
-     - lower edge y = 1.357 + 10.8k, k = 0 to 5
+     - lower edge y = 1.357 + 10.8k, k = 0 to 6
 
 The top's straps stand in VDD and VSS pairs, and the gap of one pair lies on
-the centre line of each partition column (x = 80 and 250.264), so that
-every partition's M6 pins are fed 0.308 um either side of that line.
+the centre line of each partition column (x = 73.45 and 230.462), so that
+every partition's M6 pins are fed 0.308 um either side of that line. Each
+net of the partition also has an 11 um M6 pin over the checkpoint pair
+(x = 16.98 to 28.092, y = 30.08 and 30.592), where the register files' own
+grid reaches M6.
 
 The partitions' places are in their own frame. The static IR-drop limit is
 3% per rail (21 mV at 0.7 V) from the block's M7 pins to its cells, so the
@@ -297,33 +303,30 @@ it out as 1.5% at the top and 1.5% inside each partition, because the two
 drops add (the Erice-BPU floorplan, section Power grid). All drop
 figures are estimates.
 
-.. list-table:: Static drop per rail, run 011
+.. list-table:: Static drop per rail, run 014
    :header-rows: 1
 
    * - where
      - share
      - base
      - final
-   * - the top, worst node, VDD / VSS (sign-off, at the partitions)
+   * - the top, worst node, VDD / VSS (sign-off; VDD at the strip's
+       register files, VSS at ``u_part1``)
      - 1.5%
-     - 1.24% / 1.22%
-     - 1.25% / 1.23%
-   * - the top's register files (sign-off)
-     - 1.5%
-     - 0.89%
-     - 0.89%
+     - 0.90% / 1.00%
+     - 0.89% / 1.01%
    * - the partitions' M6 pins, current spread along them (own check)
      - 1.5%
-     - 0.256%
-     - 0.257%
+     - 0.108%
+     - 0.109%
    * - inside each partition, from its M6 pins (sign-off)
      - 1.5%
-     - 1.14%
-     - 1.16%
+     - 0.98%
+     - 1.10%
    * - the partitions' cells, from the M7 pins (own check)
      - 3%
-     - 1.394%
-     - 1.416%
+     - 1.091%
+     - 1.214%
 
 Sign-off places each partition's whole current at the partition's centre
 line on each M6 stripe, and the top's straps stand in pairs astride that
@@ -332,8 +335,8 @@ current along the stripes and adds the partition's own drop, which bounds
 the drop at the partition's cells from above.
 
 On the sign-off bench's sustained workload, one block per cycle at the
-typical corner, the block draws 343.7 mW in the base revision and
-345.3 mW in the final (run 011). Each partition's share is 76.5 mW
+typical corner, the block draws 343.2 mW in the base revision and
+346.1 mW in the final (run 014). Each partition's share is 76.3 mW
 and 77.0 mW. Most of it is the register files, so these figures are
 estimates.
 
@@ -372,30 +375,30 @@ Timing in the Liberty views that passes through a register file is an
 estimate, from the register files' typical view derated by 10% at every
 corner.
 
-Run 011 built the views of both revisions and read each back once in a
+Run 014 built the views of both revisions and read each back once in a
 fresh session. The LEF and slow Liberty of each level were linked in a
 one-instance wrapper under a core-level SDC, and the routed netlists were
 timed with their slow SPEF against the sign-off figure of the same run:
 
-.. list-table:: Read-back, run 011
+.. list-table:: Read-back, run 014
    :header-rows: 1
 
    * - view
      - base
      - final
    * - ``bpu_part`` LEF and slow Liberty in a wrapper
-     - passes: 315 pins, setup +126.9 ps, hold +76.5 ps
-     - passes: 315 pins, setup +119.5 ps, hold +73.4 ps
+     - passes: 315 pins, setup +85.9 ps, hold +69.9 ps
+     - passes: 315 pins, setup +126.5 ps, hold +64.2 ps
    * - ``bpu_top`` LEF and slow Liberty in a wrapper
-     - passes: 273 pins, setup +137.4 ps, hold +50.2 ps
-     - passes: 273 pins, setup +164.2 ps, hold +60.5 ps
+     - passes: 273 pins, setup +134.6 ps, hold +54.8 ps
+     - passes: 273 pins, setup +137.7 ps, hold +52.2 ps
    * - ``bpu_part`` netlist and slow SPEF, setup against sign-off
-     - +22.3 ps against +21.2 ps
-     - +9.5 ps against +11.7 ps
+     - +21.0 ps against +20.7 ps
+     - +20.7 ps against +22.9 ps
    * - ``bpu_top`` netlist, four partitions and slow SPEF, setup against
        sign-off
-     - +28.2 ps against +33.0 ps
-     - +60.0 ps against +59.7 ps
+     - +18.3 ps against +11.1 ps
+     - +23.1 ps against +23.0 ps
 
 Not read back: the GDS, which the sign-off command's DRC and LVS read, the
 typical and fast Liberty and SPEF, and the shift-mode SDC. The sign-off
