@@ -491,6 +491,9 @@ M4 supply stripes. The two base macros that face the middle gap had their
 pin columns under such tracks and gave about 740 markers. The global route
 stage therefore closes M5 over every register file's pin column, so that
 each pin is reached along M4, and detailed routing ends with no marker.
+The partition does the same since release 1.1 (``flow/common/pin_columns.tcl``).
+Its east-aligned table row put an M5 track 4 nm outside every way 0 file's
+pin edge, and 24 markers stayed there after two detailed routes (run 013).
 
 The clock and reset pins stand in the middle of a gap between two pairs of
 M7 supply straps, the gap nearest 6 um from the east corner, eight M7

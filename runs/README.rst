@@ -128,3 +128,34 @@ estimates.
      - 0
      - 0
      - all four SIGNOFF PASS under the release bars
+   * - 013
+     - both levels and revisions in the release 1.1 outline, scratch build;
+       partition leaves and top ECO settings tried (variants A to E)
+     - GDS, ECO, own flat timing
+     - variant D: top +11.1 / +31.5 (flow); flat +11.2 / +18.7
+     - 0
+     - variant D: flat +10.9 / +12.0
+     - 0 (partition and top global routes)
+     - 0 after M5 closed over the pin columns (24 before, final partition)
+     - die 57,768; partition 9,876.1
+   * - 014
+     - both levels and revisions, from an empty build folder, release 1.1
+       outline
+     - GDS, ECO, sign-off, views
+     - part +20.7 / +22.9; top +11.1 / +23.0; flat +11.2 / +18.7
+     - 0
+     - part +11.7 / +9.6; top +12.1 / +12.2; flat +10.9 / +12.0
+     - 0
+     - 0
+     - partition 9,876.1 at 51.1% / 55.0%; die 57,768, strip 35.9% / 36.5%;
+       all four SIGNOFF PASS
+   * - 015
+     - release 1.1: ``signoff run --release`` on every level, on run 014's
+       build
+     - release sign-off
+     - as run 014
+     - 0
+     - as run 014
+     - 0
+     - 0
+     - all four SIGNOFF PASS under the release bars
