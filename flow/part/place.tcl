@@ -1,7 +1,7 @@
 # Placement repair and timing with placement parasitics at the slow corner
 
 source [file dirname [file dirname [file normalize [info script]]]]/common/load.tcl
-load_stage 6_scan_stitch
+load_stage 6_spares
 
 # design rules, scan_en's buffer tree among them
 estimate_parasitics -placement

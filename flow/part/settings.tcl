@@ -95,6 +95,26 @@ set macro_clock_lead_slow 35
 set macro_delay_buffer BUFx4_ASAP7_75t_SL
 set macro_delay_limit 6
 
+# Spare cells (Erice-BPU floorplan, Spare cells), in RVT: groups of this mix
+# (cell, count) in three rows, the fewest in each logic region that leave no
+# point of it farther than spare_reach um from a group's centre. A channel
+# between two register files gets groups where it is spare_min_channel um
+# wide, and a group moves at most spare_search um to find free sites, in
+# steps of spare_search_sites sites. The partition's registers are all
+# SDFHx1 with a synchronous reset from an AND gate ahead of D.
+set spare_group {SDFHx1 2 AO22x1 1 XOR2x2 1 XNOR2x2 1 OA21x2 1 AND2x2 2 OR2x2 1
+                 NAND2x1 1 NOR2x1 1 AO21x1 1 BUFx2 1 INVx1 2 TIELOx1 1 TIEHIx1 1}
+set spare_vt R
+set spare_reach 25.0
+set spare_group_rows 3
+set spare_min_channel 5.0
+set spare_search 20.0
+set spare_search_sites 4
+set spare_flops {SDFHx1}
+set spare_clock_pin CLK
+set spare_tie_cells {TIELOx1 {low L} TIEHIx1 {high H}}
+set spare_tie_high {}
+
 # Timing repair, in ps. The top's flat timing wants 4 to 6 ps of hold slack
 # left in the partition, and extraction after routing took about 2 ps off
 # the global routes' hold slack.

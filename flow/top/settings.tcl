@@ -111,6 +111,22 @@ set macro_clock_lead 15
 set macro_clock_tries 8
 set macro_match_limit 10
 
+# Spare cells (Erice-BPU floorplan, Spare cells), as in the partition, in the
+# strip below the partitions. The top's reset synchronisers use DFFASRHQNx1,
+# so its groups carry one, held in reset (RESETN low, SETN high).
+set spare_group {SDFHx1 2 DFFASRHQNx1 1 AO22x1 1 XOR2x2 1 XNOR2x2 1 OA21x2 1 AND2x2 2
+                 OR2x2 1 NAND2x1 1 NOR2x1 1 AO21x1 1 BUFx2 1 INVx1 2 TIELOx1 1 TIEHIx1 1}
+set spare_vt R
+set spare_reach 25.0
+set spare_group_rows 3
+set spare_search 20.0
+set spare_search_sites 4
+set spare_partition_master bpu_part
+set spare_flops {SDFHx1 DFFASRHQNx1}
+set spare_clock_pin CLK
+set spare_tie_cells {TIELOx1 {low L} TIEHIx1 {high H}}
+set spare_tie_high {DFFASRHQNx1/SETN}
+
 # Timing repair, in ps. Flat timing takes the port budgets from the mean
 # arrival over the partitions' registers too, which took 4 ps off the top's
 # scan enable hold at the fast corner, so the top keeps 12.
