@@ -99,7 +99,10 @@ $$(PART_$(1))/5_global_place.odb: $$(PART_$(1))/4_pdn.odb $$(call hashed,flow/pa
 $$(PART_$(1))/6_scan_stitch.odb: $$(PART_$(1))/5_global_place.odb $$(call hashed,flow/common/scan_stitch.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
 	$$(call run_stage,$$(PART_$(1)),6_scan_stitch,flow/common/scan_stitch.tcl)
 
-$$(PART_$(1))/7_place.odb: $$(PART_$(1))/6_scan_stitch.odb $$(call hashed,flow/part/place.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+$$(PART_$(1))/6_spares.odb: $$(PART_$(1))/6_scan_stitch.odb $$(call hashed,flow/common/spares.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
+	$$(call run_stage,$$(PART_$(1)),6_spares,flow/common/spares.tcl)
+
+$$(PART_$(1))/7_place.odb: $$(PART_$(1))/6_spares.odb $$(call hashed,flow/part/place.tcl flow/common/load.tcl tools/stage_checks.tcl $$(PART_SETTINGS))
 	$$(call run_stage,$$(PART_$(1)),7_place,flow/part/place.tcl)
 
 .PHONY: part-synth-$(1) part-floorplan-$(1) part-place-$(1)

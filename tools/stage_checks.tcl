@@ -11,6 +11,7 @@ set checks {
   4_pdn          {clocked power_grid}
   5_global_place {clocked}
   6_scan_stitch  {clocked timed}
+  6_spares       {clocked timed}
   7_place        {clocked timed power_grid placement}
   8_cts          {clocked timed power_grid placement}
   9_global_route {clocked timed power_grid placement}

@@ -89,7 +89,10 @@ $$(TOP_DIR_$(1))/5_global_place.odb: $$(TOP_DIR_$(1))/4_pdn.odb $$(call hashed,f
 $$(TOP_DIR_$(1))/6_scan_stitch.odb: $$(TOP_DIR_$(1))/5_global_place.odb $$(call hashed,flow/top/scan_stitch.tcl $(TOP_STAGE_SOURCES))
 	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),6_scan_stitch,flow/top/scan_stitch.tcl)
 
-$$(TOP_DIR_$(1))/7_place.odb: $$(TOP_DIR_$(1))/6_scan_stitch.odb $$(call hashed,flow/top/place.tcl $(TOP_STAGE_SOURCES))
+$$(TOP_DIR_$(1))/6_spares.odb: $$(TOP_DIR_$(1))/6_scan_stitch.odb $$(call hashed,flow/common/spares.tcl $(TOP_STAGE_SOURCES))
+	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),6_spares,flow/common/spares.tcl)
+
+$$(TOP_DIR_$(1))/7_place.odb: $$(TOP_DIR_$(1))/6_spares.odb $$(call hashed,flow/top/place.tcl $(TOP_STAGE_SOURCES))
 	$$(call top_stage,$$(TOP_DIR_$(1)),$(1),7_place,flow/top/place.tcl)
 
 # timing, utilisation and congestion of the placement, and the S2 loop
