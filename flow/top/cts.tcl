@@ -229,12 +229,13 @@ proc partition_arrivals {} {
 
 # Leaves matched to the latest pin with every leaf at full size, which is a
 # north pin at the end of its climb: each other leaf takes the size that
-# comes closest to it.
+# comes closest to it, a north leaf north_clock_estimate ps later.
 # A leaf that stays early by more than the limit at its smallest size gets a
 # delay buffer in front of it, and is sized again.
 set aim [tcl::mathfunc::max {*}[partition_arrivals]]
 foreach {leaf iterm} $partition_leaves {
-  set error [size_leaf $leaf $iterm $aim {estimate_parasitics -placement}]
+  set pin_aim [expr { $aim + ([north_pin $iterm] ? $north_clock_estimate : 0.0) }]
+  set error [size_leaf $leaf $iterm $pin_aim {estimate_parasitics -placement}]
   if { $error < -$partition_match_limit } {
     set input [$leaf findITerm A]
     lassign [$input getAvgXY] found x y
@@ -245,7 +246,7 @@ foreach {leaf iterm} $partition_leaves {
     $input connect $delay_net
     [$delay findITerm A] connect $trunk_net
     [$delay findITerm Y] connect $delay_net
-    set error [size_leaf $leaf $iterm $aim {estimate_parasitics -placement}]
+    set error [size_leaf $leaf $iterm $pin_aim {estimate_parasitics -placement}]
   }
   puts [format "%s: %s, clock at %.1f ps" [partition_pin $iterm] [[$leaf getMaster] getName] \
     [arrival [partition_pin $iterm]]]

@@ -19,7 +19,18 @@ report_corners $reports.before
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
-repair_design -max_wire_length $eco_max_wire_length
+# Design rules are repaired only where the sign-off parasitics break a limit.
+# With none broken, the repair still put buffers on nets over the partitions
+# to sharpen their edges, which no limit asks for, and took 55 ps off a path
+# into u_part2 (run 016).
+set file [open $reports.before.limits.rpt]
+set limits [read $file]
+close $file
+if { [string trim $limits] ne "" } {
+  repair_design -max_wire_length $eco_max_wire_length
+} else {
+  puts "no design rule broken before the round: no design rule repair"
+}
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options \
   {*}$::env(HOLD_REPAIR_ARGS)

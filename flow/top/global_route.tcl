@@ -22,13 +22,17 @@ report_worst_slack -min
 
 # The routes took the north row's clock wires up the channel on other layers
 # than the estimate did, so the partition leaves are sized again on the
-# routes' parasitics, against the latest pin. Each size is routed before it
+# routes' parasitics, against the latest pin, with the north row's pins
+# north_clock_offset ps from the south row's. Each size is routed before it
 # is timed.
 set leaves [partition_leaves]
-set aim [tcl::mathfunc::max {*}[lmap {leaf iterm} $leaves { arrival [partition_pin $iterm] }]]
+proc pin_offset { iterm } {
+  return [expr { [north_pin $iterm] ? $::north_clock_offset : 0.0 }]
+}
+set aim [tcl::mathfunc::max {*}[lmap {leaf iterm} $leaves { expr { [arrival [partition_pin $iterm]] - [pin_offset $iterm] } }]]
 global_route -start_incremental
 foreach {leaf iterm} $leaves {
-  size_leaf $leaf $iterm $aim {
+  size_leaf $leaf $iterm [expr { $aim + [pin_offset $iterm] }] {
     global_route -end_incremental
     global_route -start_incremental
     estimate_parasitics -global_routing

@@ -95,6 +95,20 @@ proc partition_pin { iterm } {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# a north row pin stands more than 1 um above the lowest partition pin
+proc north_pin { iterm } {
+  set lowest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "bpu_part" } {
+      set y [lindex [[$inst findITerm $::clock_port] getAvgXY] 2]
+      if { $lowest eq "" || $y < $lowest } {
+        set lowest $y
+      }
+    }
+  }
+  return [expr { [lindex [$iterm getAvgXY] 2] > $lowest + [ord::microns_to_dbu 1.0] }]
+}
+
 proc partition_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {

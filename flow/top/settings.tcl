@@ -92,6 +92,17 @@ set partition_trunk_buffer BUFx16f_ASAP7_75t_SL
 set partition_leaf_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set partition_buffer_inset 3.0
 set partition_match_limit 5.0
+# Once routed, the north row's pins arrived 10 to 12 ps ahead of the south
+# row's, which the tree's estimate had matched (runs 013 and 016): the router
+# takes the climb up the channel on M6 and M7, where the estimate prices it
+# on M5. In flat timing a north partition's registers then come out about
+# 4 ps later against the south ones than its pin shows, behind the slower
+# edge. The tree aims the north pins north_clock_estimate ps after the south
+# ones on its estimate, and global routing aims them north_clock_offset ps
+# from the south ones on its routes, so that the registers meet in flat
+# timing.
+set north_clock_estimate 13.0
+set north_clock_offset -4.0
 
 # The top's registers are aimed at the partitions' registers' mean arrival,
 # to which the port budgets are referred. The register files inside the
