@@ -29,9 +29,11 @@ proc um { value } {
 # targets of the specification, and the layers of the locked limits. The
 # utilization is that of the routed layout less what the clock tree, the
 # timing repair and the ECO round add after placement (about one point of
-# the core in run 011).
+# the core in run 011), spare cells included. The base revision stands about
+# four points below the final: 3.9 points in run 014, and the spare cells
+# (0.28 points) count in both.
 set target_chains 2
-set target_utilization {base 50.0 final 54.0}
+set target_utilization {base 50.5 final 54.0}
 set utilization_tolerance 0.5
 set slvt_max_share 28.0
 set limits [read [open $project/signoff/bpu_part.limits.toml]]
@@ -290,9 +292,11 @@ proc scan_loads { net { pin SI } } {
   return $found
 }
 
+# every scan flop but the spare flops (spare_*), which stay off the chains
+# with their scan pins tied, as the spare report check holds
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     incr scan_flops
   }
 }

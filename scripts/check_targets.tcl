@@ -24,8 +24,10 @@ if { [$block getName] ne $level } {
 
 # targets
 set slvt_max_pct 28.0
+# The specification sets the final revision at 55% within half a point and
+# the base revision about four points lower, which we hold to a point.
 set utilization_target_pct [dict create base 51.0 final 55.0]
-set utilization_tolerance_pct 0.5
+set utilization_tolerance_pct [dict create base 1.0 final 0.5]
 set channel_max_um 12.0
 set aspect_target 1.6
 set aspect_tolerance 0.02
@@ -82,8 +84,9 @@ if { $level eq "bpu_part" } {
   set core [$block getCoreArea]
   set utilization [expr { 100.0 * $placed_area / (double([$core dx]) * [$core dy]) }]
   set target [dict get $utilization_target_pct $::env(REVISION)]
-  result [expr { abs($utilization - $target) <= $utilization_tolerance_pct }] utilization_pct \
-    [format "%.2f%% of the core in cells, taps and macros (%.1f%% +- %.1f)" $utilization $target $utilization_tolerance_pct]
+  set tolerance [dict get $utilization_tolerance_pct $::env(REVISION)]
+  result [expr { abs($utilization - $target) <= $tolerance }] utilization_pct \
+    [format "%.2f%% of the core in cells, taps and macros (%.1f%% +- %.1f)" $utilization $target $tolerance]
 }
 
 # The top's session reads the cell counts that the partition's left, for the

@@ -164,12 +164,23 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr 
 }
 close $chains
 
+# Every scan flop lies on a chain but the spare flops (spare_*), which stay
+# off the chains with their scan pins tied, as the spare report check holds.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+      if { [dict exists $visited [$inst getName]] } {
+        error "spare flop [$inst getName] lies on a chain"
+      }
+    } else {
+      incr scan_flops
+    }
   }
 }
 if { [dict size $visited] != $scan_flops } {
   error "[dict size $visited] of $scan_flops scan flops lie on a chain"
 }
+puts "$scan_flops scan flops on the chains, $spare_flops spare flops off them"
