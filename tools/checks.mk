@@ -154,6 +154,14 @@ floorplan_check = REVISION=$(1) RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(3)/check.log 2>&1; \
   status=$$?; grep -E '^(pass|FAIL|note) ' $(3)/check.log; exit $$status
 
+# Spare report of level $(2), revision $(1), read from DEF $(3), into
+# $(4).results.txt and $(4).rpt
+spare_run = LEVEL=$(2) CHECK_NAME=$(2)-$(1) DEF_FILE=$(abspath $(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SPARE_PLAN=$(abspath $(BUILD)/$(2)-$(1)/spares.txt) \
+  $(if $(filter bpu_top,$(2)),PART_LEF=$(abspath $(call check_part_lef,$(1)))) \
+  RESULTS_FILE=$(abspath $(4)).results.txt REPORT_FILE=$(abspath $(4)).rpt \
+  openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
 define check_rules
 CHECK_$(1) = $(CHECKS_DIR)/$(1)
 FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)/$(1)/flat/$$(corner)_$$(mode).results.txt))
@@ -161,7 +169,7 @@ FLAT_$(1) = $$(foreach corner,slow fast,$$(foreach mode,func shift,$(CHECKS_DIR)
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_session,$(1),$(corner),$(mode)))))
 $(foreach level,bpu_part bpu_top,$(eval $(call scan_netlist,$(1),$(level))))
 
-.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) check-floorplan-$(1) check-ir-$(1) checks-$(1)
+.PHONY: check-flat-$(1) check-scan-$(1) check-xprop-$(1) check-targets-$(1) check-floorplan-$(1) check-ir-$(1) check-spares-$(1) checks-$(1)
 check-flat-$(1): $$(FLAT_$(1))
 	@$$(call check_verdict,$$^)
 
@@ -193,10 +201,19 @@ check-ir-$(1):
 	$$(call check_ir,$(1),$$(CHECK_$(1))/ir/results.txt,$$(call part_report,$(1)))
 	@$$(call check_verdict,$$(CHECK_$(1))/ir/results.txt)
 
+# spare cells of both levels, on the routed layouts
+check-spares-$(1):
+	mkdir -p $$(CHECK_$(1))/spares
+	$$(call need,$$(call check_def,bpu_part,$(1)) $$(call check_def,bpu_top,$(1)) $$(call check_part_lef,$(1)) \
+	  $(BUILD)/bpu_part-$(1)/spares.txt $(BUILD)/bpu_top-$(1)/spares.txt)
+	$$(call spare_run,$(1),bpu_part,$$(call check_def,bpu_part,$(1)),$$(CHECK_$(1))/spares/bpu_part)
+	$$(call spare_run,$(1),bpu_top,$$(call check_def,bpu_top,$(1)),$$(CHECK_$(1))/spares/bpu_top)
+	@$$(call check_verdict,$$(CHECK_$(1))/spares/bpu_part.results.txt $$(CHECK_$(1))/spares/bpu_top.results.txt)
+
 # every check, each one run to its end whatever the others gave
 checks-$(1):
 	status=0; \
-	for check in flat scan xprop targets floorplan ir; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
+	for check in flat scan xprop targets floorplan ir spares; do $$(MAKE) --no-print-directory check-$$$$check-$(1) || status=1; done; \
 	exit $$$$status
 endef
 
@@ -208,8 +225,8 @@ $(foreach revision,$(REVISIONS),$(eval $(call check_rules,$(revision))))
 FAULTS = $(CHECKS_DIR)/faults
 expect_fail = grep -q "^FAIL $(2)" $(1) || { echo "NOT CAUGHT: $(2) ($(1))"; exit 1; }; echo "fails as it must: $(2)"
 
-.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir
-check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir
+.PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir check-faults-spares
+check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir check-faults-spares
 
 # Three more rows on top of the final revision's core, which takes its
 # utilization about 0.8 points under the target: $(1) DEF in, $(2) DEF out
@@ -238,6 +255,25 @@ check-faults-floorplan:
 	  || { echo "NOT CAUGHT: core three rows taller"; exit 1; }; echo "fails as it must: core three rows taller"
 	@grep -q '^FAIL  checkpoint pair at the logic band' $(FAULTS)/floorplan/raised/check.log \
 	  || { echo "NOT CAUGHT: checkpoint pair raised 1 um"; exit 1; }; echo "fails as it must: checkpoint pair raised 1 um"
+
+# The final partition's routed layout with every spare XOR2x2 made an XNOR2x2,
+# with one spare input taken off its tie, with a spare output on the clock,
+# and with one spare moved four sites east
+check-faults-spares:
+	rm -rf $(FAULTS)/spares && mkdir -p $(FAULTS)/spares
+	$(call need,$(call check_def,bpu_part,final) $(call check_part_lef,final) $(BUILD)/bpu_part-final/spares.txt)
+	perl -pe 's/^(\s*- spare_\S+_XOR2x2_\d+ )XOR2x2_/$${1}XNOR2x2_/' \
+	  $(call check_def,bpu_part,final) > $(FAULTS)/spares/kind.def
+	perl -pe 's/\( spare_band_g03_AND2x2_0 A \) ?//' $(call check_def,bpu_part,final) > $(FAULTS)/spares/untied.def
+	perl -pe 's/^(\s*- clk \( PIN clk \))/$$1 ( spare_band_g04_INVx1_0 Y )/' $(call check_def,bpu_part,final) > $(FAULTS)/spares/loaded.def
+	perl -pe 's/^(\s*- spare_band_g05_NOR2x1_0 \S+ \+ FIXED \( )(\d+)/$$1.($$2 + 216)/e' \
+	  $(call check_def,bpu_part,final) > $(FAULTS)/spares/moved.def
+	$(foreach fault,kind untied loaded moved,! cmp -s $(call check_def,bpu_part,final) $(FAULTS)/spares/$(fault).def &&) true
+	$(foreach fault,kind untied loaded moved,$(call spare_run,final,bpu_part,$(FAULTS)/spares/$(fault).def,$(FAULTS)/spares/$(fault));)
+	@$(call expect_fail,$(FAULTS)/spares/kind.results.txt,bpu_part-final.spare_kinds); \
+	 $(call expect_fail,$(FAULTS)/spares/untied.results.txt,bpu_part-final.spare_ties); \
+	 $(call expect_fail,$(FAULTS)/spares/loaded.results.txt,bpu_part-final.spare_loads); \
+	 $(call expect_fail,$(FAULTS)/spares/moved.results.txt,bpu_part-final.spare_plan)
 
 # Each partition drawing twenty times its power
 check-faults-ir:
