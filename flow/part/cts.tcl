@@ -30,6 +30,10 @@ dict for {inst iterms} $macro_clocks {
   }
 }
 
+# spare flops off the clock net too (flow/common/spare_clocks.tcl)
+source $flow_dir/common/spare_clocks.tcl
+set spare_clocks [take_spare_clocks $clock_net]
+
 # register tree
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
@@ -50,6 +54,8 @@ while { [llength $queue] } {
     }
   }
 }
+
+hang_spare_clocks $spare_clocks $branches
 
 # early arrivals at the fast corner
 proc arrival { pin_name } {

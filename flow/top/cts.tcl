@@ -32,6 +32,10 @@ foreach iterm [concat $partition_clocks {*}[dict values $macro_clocks]] {
   $iterm disconnect
 }
 
+# spare flops off the clock net too (flow/common/spare_clocks.tcl)
+source $flow_dir/common/spare_clocks.tcl
+set spare_clocks [take_spare_clocks $clock_net]
+
 # register tree
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
@@ -54,6 +58,8 @@ while { [llength $queue] } {
     }
   }
 }
+
+hang_spare_clocks $spare_clocks $branches
 
 proc branch_arrival { net } {
   return [arrival [[[$net getFirstOutput] getInst] getName]/Y]
