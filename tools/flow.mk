@@ -110,7 +110,7 @@ part-synth-$(1): $$(PART_$(1))/synth/results/1_2_yosys.v
 part-floorplan-$(1): $$(PART_$(1))/4_pdn.odb
 part-place-$(1): $$(PART_$(1))/7_place.odb
 
-$$(PART_$(1))/8_cts.odb: $$(PART_$(1))/7_place.odb $$(call hashed,flow/part/cts.tcl $$(BACKEND_SOURCES))
+$$(PART_$(1))/8_cts.odb: $$(PART_$(1))/7_place.odb $$(call hashed,flow/part/cts.tcl flow/common/spare_clocks.tcl $$(BACKEND_SOURCES))
 	$$(call run_stage,$$(PART_$(1)),8_cts,flow/part/cts.tcl,$$(BACKEND_ENV),$$(BACKEND_OPTIONS))
 
 # laypnr ends a global route with overflow without an error, where it sees

@@ -116,7 +116,7 @@ $$(TOP_DIR_$(1))/7_place.png: $$(TOP_DIR_$(1))/7_place.odb $$(call hashed,flow/t
 # Clock tree on the routed partitions' views, whose clock report sets the
 # aim of the top's registers
 $$(TOP_DIR_$(1))/8_cts.odb: $$(TOP_DIR_$(1))/7_place.odb $(BUILD)/bpu_part-$(1)/reports/final.clock.rpt \
-    $$(ABSTRACT_DIR_$(1))/bpu_part_BC.lib $$(call hashed,flow/top/cts.tcl $$(TOP_BACKEND_SOURCES))
+    $$(ABSTRACT_DIR_$(1))/bpu_part_BC.lib $$(call hashed,flow/top/cts.tcl flow/common/spare_clocks.tcl $$(TOP_BACKEND_SOURCES))
 	$$(call top_backend_stage,$$(TOP_DIR_$(1)),$(1),8_cts,flow/top/cts.tcl)
 
 # laypnr ends a global route with overflow without an error, so the stage
