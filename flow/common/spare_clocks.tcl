@@ -4,8 +4,8 @@
 # compare channels and at the empty east end of its band, far from any
 # register, lengthened the tree: the registers' spread grew from 13 and 17 ps
 # to 21 and 27 ps, and the routed partition lost 10 to 18 ps of setup
-# (run 016). So the flops leave the clock net while the tree is built, as
-# the register files do, and each then hangs on the leaf net of the ungated
+# (run 016). So where spare_flops_in_tree is 0 the flops leave the clock net
+# while the tree is built, as the register files do, and each then hangs on the leaf net of the ungated
 # tree that clocks the register nearest to it, as one more sink of 0.6 fF. A
 # change then finds its flop clocked with the registers around it.
 

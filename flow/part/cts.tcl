@@ -30,9 +30,10 @@ dict for {inst iterms} $macro_clocks {
   }
 }
 
-# spare flops off the clock net too (flow/common/spare_clocks.tcl)
+# spare flops off the clock net too, unless the tree is built to them
+# (spare_flops_in_tree, flow/common/spare_clocks.tcl)
 source $flow_dir/common/spare_clocks.tcl
-set spare_clocks [take_spare_clocks $clock_net]
+set spare_clocks [expr { $spare_flops_in_tree ? {} : [take_spare_clocks $clock_net] }]
 
 # register tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -55,7 +56,9 @@ while { [llength $queue] } {
   }
 }
 
-hang_spare_clocks $spare_clocks $branches
+if { !$spare_flops_in_tree } {
+  hang_spare_clocks $spare_clocks $branches
+}
 
 # early arrivals at the fast corner
 proc arrival { pin_name } {

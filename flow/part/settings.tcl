@@ -114,6 +114,11 @@ set spare_flops {SDFHx1}
 set spare_clock_pin CLK
 set spare_tie_cells {TIELOx1 {low L} TIEHIx1 {high H}}
 set spare_tie_high {}
+# The spare flops leave the clock net while the tree is built and hang on the
+# ungated leaf nearest each afterwards (flow/common/spare_clocks.tcl): those
+# in the compare channels and at the band's east end stand far from every
+# register.
+set spare_flops_in_tree 0
 
 # Timing repair, in ps. The top's flat timing wants 4 to 6 ps of hold slack
 # left in the partition, and extraction after routing took about 2 ps off

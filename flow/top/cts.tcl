@@ -32,9 +32,10 @@ foreach iterm [concat $partition_clocks {*}[dict values $macro_clocks]] {
   $iterm disconnect
 }
 
-# spare flops off the clock net too (flow/common/spare_clocks.tcl)
+# spare flops off the clock net too, unless the tree is built to them
+# (spare_flops_in_tree, flow/common/spare_clocks.tcl)
 source $flow_dir/common/spare_clocks.tcl
-set spare_clocks [take_spare_clocks $clock_net]
+set spare_clocks [expr { $spare_flops_in_tree ? {} : [take_spare_clocks $clock_net] }]
 
 # register tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -59,7 +60,9 @@ while { [llength $queue] } {
   }
 }
 
-hang_spare_clocks $spare_clocks $branches
+if { !$spare_flops_in_tree } {
+  hang_spare_clocks $spare_clocks $branches
+}
 
 proc branch_arrival { net } {
   return [arrival [[[$net getFirstOutput] getInst] getName]/Y]
@@ -346,7 +349,7 @@ estimate_parasitics -placement
 
 # repair at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose

@@ -43,7 +43,7 @@ foreach {leaf iterm} $leaves {
 
 # repair, and the routes of what it changed
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt

@@ -137,11 +137,22 @@ set spare_flops {SDFHx1 DFFASRHQNx1}
 set spare_clock_pin CLK
 set spare_tie_cells {TIELOx1 {low L} TIEHIx1 {high H}}
 set spare_tie_high {DFFASRHQNx1/SETN}
+# The spare flops stay on the clock net while the tree is built, as sinks of
+# the tree builder: in the strip every group stands among registers. Hung on
+# the nearest ungated leaf after the tree instead, the flops at the strip's
+# west end came 30 ps late and the flat skew reached 105.9 ps (run 016).
+set spare_flops_in_tree 1
 
 # Timing repair, in ps. Flat timing takes the port budgets from the mean
 # arrival over the partitions' registers too, which took 4 ps off the top's
 # scan enable hold at the fast corner, so the top keeps 12.
 set hold_margin 12
+# Setup repair after the tree and on the global routes aims this far (ps)
+# above zero. Repaired to zero there, dozens of paths ended within 8 ps of
+# it, and which of them came out worst once routed varied by 30 ps between
+# runs: an event counter's 32-bit carry chain ended at +8.3 ps in flat timing
+# in one run of 016 and +41.7 ps in another.
+set setup_margin 20
 
 # routing: M5 closed this far (um) on either side of a register file's pin
 # column
