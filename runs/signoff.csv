@@ -2,64 +2,64 @@ name,figure,value
 bpu_part-base,bench_blocks_per_kcycle,1000
 bpu_part-base,bench_workload_end_ns,2052.1
 bpu_part-base,bench_workload_start_ns,876.1
-bpu_part-base,cell_area_um2,1575.56
+bpu_part-base,cell_area_um2,1609.91
 bpu_part-base,core_area_um2,9644.67
 bpu_part-base,die_area_um2,9876.09
 bpu_part-base,excepted_endpoints,2660
 bpu_part-base,exceptions,3
-bpu_part-base,hold_slack_ns,0.011676
+bpu_part-base,hold_slack_ns,0.008869
 bpu_part-base,max_delays_ns,11.176
 bpu_part-base,period_ns,1.176
-bpu_part-base,power_mw,76.3031
-bpu_part-base,setup_slack_ns,0.020729
+bpu_part-base,power_mw,76.4582
+bpu_part-base,setup_slack_ns,0.022676
 bpu_part-base,synth_cells,8936
 bpu_part-base,timed_endpoints,10986
-bpu_part-base,wire_length_um,95098
+bpu_part-base,wire_length_um,95841.2
 bpu_part-final,bench_blocks_per_kcycle,1000
 bpu_part-final,bench_workload_end_ns,2052.1
 bpu_part-final,bench_workload_start_ns,876.1
-bpu_part-final,cell_area_um2,1953.05
+bpu_part-final,cell_area_um2,1995.42
 bpu_part-final,core_area_um2,9644.67
 bpu_part-final,die_area_um2,9876.09
-bpu_part-final,excepted_endpoints,2672
+bpu_part-final,excepted_endpoints,2668
 bpu_part-final,exceptions,3
-bpu_part-final,hold_slack_ns,0.009607
+bpu_part-final,hold_slack_ns,0.012038
 bpu_part-final,max_delays_ns,11.176
 bpu_part-final,period_ns,1.176
-bpu_part-final,power_mw,77.0136
-bpu_part-final,setup_slack_ns,0.022866
+bpu_part-final,power_mw,77.1292
+bpu_part-final,setup_slack_ns,0.016861
 bpu_part-final,synth_cells,10957
-bpu_part-final,timed_endpoints,13057
-bpu_part-final,wire_length_um,111128
+bpu_part-final,timed_endpoints,13055
+bpu_part-final,wire_length_um,111989
 bpu_top-base,bench_blocks_per_kcycle,1000
 bpu_top-base,bench_workload_end_ns,2052.1
 bpu_top-base,bench_workload_start_ns,876.1
-bpu_top-base,cell_area_um2,3483.79
+bpu_top-base,cell_area_um2,3608.89
 bpu_top-base,core_area_um2,13621.3
 bpu_top-base,die_area_um2,57767.6
 bpu_top-base,excepted_endpoints,1046
 bpu_top-base,exceptions,7
-bpu_top-base,hold_slack_ns,0.012149
+bpu_top-base,hold_slack_ns,0.012066
 bpu_top-base,max_delays_ns,28.352
 bpu_top-base,period_ns,1.176
-bpu_top-base,power_mw,343.162
-bpu_top-base,setup_slack_ns,0.011148
-bpu_top-base,synth_cells,16675
+bpu_top-base,power_mw,344.161
+bpu_top-base,setup_slack_ns,0.06281
+bpu_top-base,synth_cells,16890
 bpu_top-base,timed_endpoints,14585
-bpu_top-base,wire_length_um,302786
+bpu_top-base,wire_length_um,301413
 bpu_top-final,bench_blocks_per_kcycle,1000
 bpu_top-final,bench_workload_end_ns,2052.1
 bpu_top-final,bench_workload_start_ns,876.1
-bpu_top-final,cell_area_um2,3563.69
+bpu_top-final,cell_area_um2,3594.61
 bpu_top-final,core_area_um2,13621.3
 bpu_top-final,die_area_um2,57767.6
 bpu_top-final,excepted_endpoints,1046
 bpu_top-final,exceptions,7
-bpu_top-final,hold_slack_ns,0.012162
+bpu_top-final,hold_slack_ns,0.012126
 bpu_top-final,max_delays_ns,28.352
 bpu_top-final,period_ns,1.176
-bpu_top-final,power_mw,346.11
-bpu_top-final,setup_slack_ns,0.02302
-bpu_top-final,synth_cells,16638
+bpu_top-final,power_mw,346.644
+bpu_top-final,setup_slack_ns,0.047763
+bpu_top-final,synth_cells,16650
 bpu_top-final,timed_endpoints,14585
-bpu_top-final,wire_length_um,303277
+bpu_top-final,wire_length_um,301550
