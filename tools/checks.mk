@@ -228,14 +228,16 @@ expect_fail = grep -q "^FAIL $(2)" $(1) || { echo "NOT CAUGHT: $(2) ($(1))"; exi
 .PHONY: check-faults check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir check-faults-spares
 check-faults: check-faults-flat check-faults-scan check-faults-xprop check-faults-targets check-faults-floorplan check-faults-ir check-faults-spares
 
-# Three more rows on top of the final revision's core, which takes its
-# utilization about 0.8 points under the target: $(1) DEF in, $(2) DEF out
+# Six more rows on top of the final revision's core, which takes its
+# utilization about 1.3 points lower, under the target with the spare cells
+# counted (three rows, 0.7 points, no longer reached past the tolerance):
+# $(1) DEF in, $(2) DEF out
 grow_core = perl -0pe 'my ($$top, $$sites) = (0, 0); while (/^ROW \S+ \S+ \d+ (\d+) \S+ DO (\d+) /mg) { $$top = $$1 if $$1 > $$top; $$sites = $$2 if $$2 > $$sites } \
-  my $$rows = join "", map { sprintf "ROW ROW_GROWN_%d asap7sc7p5t 540 %d N DO %d BY 1 STEP 54 0 ;\n", $$_, $$top + 270 * ($$_ + 1), $$sites } 0 .. 2; \
-  s/^(ROW [^\n]*\n)/$$1$$rows/m; s/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 1000)/me' $(1) > $(2); ! cmp -s $(1) $(2)
+  my $$rows = join "", map { sprintf "ROW ROW_GROWN_%d asap7sc7p5t 540 %d N DO %d BY 1 STEP 54 0 ;\n", $$_, $$top + 270 * ($$_ + 1), $$sites } 0 .. 5; \
+  s/^(ROW [^\n]*\n)/$$1$$rows/m; s/^(DIEAREA \( 0 0 \) \( \d+ )(\d+)/$$1.($$2 + 2000)/me' $(1) > $(2); ! cmp -s $(1) $(2)
 
 # The final revision's placement with one register file 48 nm east of the
-# base revision's, and with a core three rows taller
+# base revision's, and with a core six rows taller
 check-faults-floorplan:
 	rm -rf $(FAULTS)/floorplan && mkdir -p $(FAULTS)/floorplan/moved $(FAULTS)/floorplan/grown $(FAULTS)/floorplan/raised
 	$(call need,$(BUILD)/bpu_part-final/7_place.def $(BUILD)/bpu_part-base/7_place.def)
@@ -252,7 +254,7 @@ check-faults-floorplan:
 	@grep -q '^FAIL  macros placed as in the reference' $(FAULTS)/floorplan/moved/check.log \
 	  || { echo "NOT CAUGHT: moved register file"; exit 1; }; echo "fails as it must: moved register file"
 	@grep -q '^FAIL  utilization' $(FAULTS)/floorplan/grown/check.log \
-	  || { echo "NOT CAUGHT: core three rows taller"; exit 1; }; echo "fails as it must: core three rows taller"
+	  || { echo "NOT CAUGHT: core six rows taller"; exit 1; }; echo "fails as it must: core six rows taller"
 	@grep -q '^FAIL  checkpoint pair at the logic band' $(FAULTS)/floorplan/raised/check.log \
 	  || { echo "NOT CAUGHT: checkpoint pair raised 1 um"; exit 1; }; echo "fails as it must: checkpoint pair raised 1 um"
 
@@ -318,7 +320,7 @@ check-faults-xprop:
 
 # A layout with every RVT cell swapped for its SLVT twin, one request pin
 # moved to the east edge, one partition moved 5 um east and the die 20 um
-# taller, the final partition's core three rows taller, and a clock over
+# taller, the final partition's core six rows taller, and a clock over
 # both limits
 check-faults-targets:
 	rm -rf $(FAULTS)/targets && mkdir -p $(FAULTS)/targets
