@@ -88,7 +88,8 @@ core starts two rows (0.54 um) above the south edge, so that the lowest M1
 and M2 rails lie inside the die.
 
 With run 011's cell areas the new core gives 54.8% (final) and 51.3% (base).
-The routed layouts of run 014 came out at 55.05% and 51.13%.
+The routed layouts of run 014 came out at 55.05% and 51.13%, and those of
+release 1.2, with their spare cells, at 55.49% and 51.49% (run 017).
 
 The partition keeps five tagged tables, the count that trial synthesis chose
 within the architects' three to five (run 001), so each partition has 12
@@ -340,7 +341,8 @@ Clock tree
 The top's tree serves three kinds of clock pin: about 2,300 registers and
 clock gates of the top, the top's five register files, and the clock pins of
 the four partitions. Each partition brings its own tree behind its pin, and
-clocks its register files ahead of its registers (run 014):
+clocks its register files ahead of its registers (run 017; the registers
+include the spare flops):
 
 .. list-table::
    :header-rows: 1
@@ -349,14 +351,14 @@ clocks its register files ahead of its registers (run 014):
      - base
      - final
    * - register files, earliest
-     - 138.2
-     - 142.0
+     - 138.4
+     - 153.0
    * - registers, mean
-     - 181.0
-     - 184.6
+     - 179.5
+     - 197.8
    * - registers, latest
-     - 187.7
-     - 194.3
+     - 195.2
+     - 214.7
 
 The register files' lead is useful skew. Their inputs need about 50 ps of
 hold time at every corner, and each picosecond of lead at the fast corner
@@ -379,8 +381,8 @@ keeps 14 to 18 ps of the lead at the fast corner (run 013).
 
 The port budgets are measured from the mean arrival at the registers, and
 most of the die's registers are the partitions'. We therefore aim the top's
-registers at the partitions' registers' mean, 181 and 185 ps after the
-partition pins at the slow corner (run 014), read from the partition flow's clock
+registers at the partitions' registers' mean, 179.5 and 197.8 ps after the
+partition pins at the slow corner (run 017), read from the partition flow's clock
 report (``final.clock.rpt``), so the aim follows the partition. Run 010 aimed
 them at the middle between the partitions' register files and registers,
 which clocked them about 55 ps before the partitions' registers in flat
@@ -420,7 +422,7 @@ parasitics, because the router takes the north wires up the channel on
 other layers than the estimate assumes.
 
 Measured on the routed top with extracted parasitics (arrivals midway
-between early and late, ps, run 014):
+between early and late, ps, run 017):
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +433,44 @@ between early and late, ps, run 014):
      - final, slow
      - final, fast
    * - partition clock pins
-     - 142 to 154
-     - 96 to 103
-     - 164 to 176
-     - 108 to 115
+     - 155 to 159
+     - 104 to 108
+     - 151 to 161
+     - 100 to 108
    * - top registers
-     - 313 to 346
-     - 199 to 214
-     - 333 to 356
-     - 208 to 225
+     - 316 to 340
+     - 203 to 225
+     - 341 to 369
+     - 219 to 246
    * - top register files
-     - 297 to 310
-     - 192 to 199
-     - 324 to 352
-     - 203 to 228
+     - 312 to 322
+     - 205 to 215
+     - 325 to 341
+     - 213 to 226
 
-The north row's pins come out 12 ps ahead of the south row's once
-extracted, at the smallest leaf (BUFx8). A delay buffer ahead of an early
-leaf at global route overshot by about 4 ps, and in flat timing the north
-partitions then came out 8 ps late, so the leaves stay as they are (run
-013).
+Once routed, the north row's pins came out 10 to 12 ps ahead of the south
+row's at the smallest leaf (BUFx8), although the tree's estimate had matched
+them (runs 013 and 016): the router takes the climb up the channel on M6
+and M7, where the estimate prices it on M5, and the estimate put the north
+pins 17 ps later than the routes did. In flat timing a north partition's
+registers come out about 4 ps later against the south ones than its pin
+shows, behind the slower edge at the end of the climb. Since release 1.2
+the tree therefore aims the north pins 13 ps after the south ones on its
+estimate (``north_clock_estimate``), which gives each north leaf a BUFx4
+delay buffer in front and a BUFx12f leaf, and global routing sizes the
+leaves again with the north pins aimed 4 ps ahead of the south ones
+(``north_clock_offset``). Because the offset is set when the tree is
+built, the top's registers and the delay chain at the root are aimed at the
+partitions' mean as it will be. Run 013 had added the delay buffer at global
+route instead, after the top's registers were aimed; the final revision's
+hold repair then padded a branch unit input against the moved mean, and
+flat timing failed by 9 ps. In run 016 the north pins came out 4.5 ps
+(base) and 4.7 ps (final) after the south ones once extracted, and the
+flat setup margin rose from -8.3 to +41.7 ps in the base revision, whose
+worst path had run into a north partition.
 
 Flat timing at the slow corner gives these figures against the
-specification's limits (run 014):
+specification's limits (run 017):
 
 .. list-table::
    :header-rows: 1
@@ -464,19 +481,21 @@ specification's limits (run 014):
      - earliest sink
      - latest sink
    * - base
-     - 370.8
-     - 73.9
-     - a register file in ``u_part3``
-     - a top register (``u_choice``)
+     - 375.8
+     - 68.5
+     - a register file in ``u_part1``
+     - a spare flop in ``u_part3``
    * - final
-     - 389.8
-     - 67.3
-     - a register file in ``u_part3``
-     - a register in ``u_part0``
+     - 398.1
+     - 81.0
+     - a register file in ``u_part1``
+     - a register in ``u_part3``
 
-Both revisions keep more than the 25 ps of room under the limit that we
-aimed at, 26.1 ps (base) and 32.7 ps (final). Release 1.0 left 28.8 and
-22.6 ps.
+The base revision keeps 31.5 ps of room under the limit, more than the
+25 ps that we aim at; the final revision keeps 19.0 ps. Its north pins came
+out 4 and 10 ps after the south ones once extracted, though global routing
+had aimed them 4 ps ahead, and ``u_part3``'s registers are the latest in
+the die. Release 1.1 left 26.1 and 32.7 ps, release 1.0 28.8 and 22.6 ps.
 
 Routing
 -------
@@ -566,7 +585,217 @@ The specification shares the 3% static drop between the levels, 1.5% inside
 a partition and 1.5% at the top. Sign-off feeds the top at its M7 pins, so
 the top's share covers the strip's own grid and the partitions' M6 stripes
 between the via arrays. With the straps astride the centre lines, sign-off's worst drop at the top
-is 1.00% on VSS in the base revision and 1.01% in the final, at ``u_part1``
-(run 014; 1.24% and 1.25% in release 1.0, and 5.0% in runs 007 and 008).
+is 1.00% in the base revision and 1.01% in the final, at ``u_part1``
+(run 017; the same in release 1.1, 1.24% and 1.25% in release 1.0, and 5.0%
+in runs 007 and 008).
 The Erice-BPU checks beyond sign-off, section Partition pin drop, give the
 same share with each partition's current spread along its stripes.
+
+Spare cells
+-----------
+
+Once a release's base layers are fixed, a functional change (a fix found
+late in verification, or a control bit added to the registers) can only be
+made without new base layers if the cells that it needs already stand in
+the layout. Both levels of both revisions therefore carry groups of spare
+cells spread through their logic, with every input tied and every output
+open, from release 1.2 on. A change in metal disconnects a spare's inputs
+from their tie, wires them to the logic, and takes its output to the loads.
+The spares are made by their own stage, ``flow/common/spares.tcl``, after
+the first global placement and the scan stitching and ahead of detailed
+placement and the clock tree, with the settings in
+``flow/part/settings.tcl`` and ``flow/top/settings.tcl``.
+
+Mix
+~~~
+
+A group holds the kinds of cell that the design's own control and compare
+logic is built of, in RVT, the threshold voltage of most of that logic. The
+partition's registers are all SDFHx1 scan flops with a synchronous reset,
+made by an AND gate ahead of D; the top's reset synchronisers are
+DFFASRHQNx1, with an asynchronous reset, so the top's groups carry one of
+those as well.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - partition
+     - top
+     - use in a change
+   * - SDFHx1
+     - 2
+     - 2
+     - a register bit, as the registers are built (scan pins tied off)
+   * - DFFASRHQNx1
+     - 0
+     - 1
+     - a bit with an asynchronous reset, as the reset synchronisers are
+   * - AND2x2
+     - 2
+     - 2
+     - the synchronous reset ahead of D, gating a control path
+   * - AO22x1
+     - 1
+     - 1
+     - the write-enable hold mux, a read-back mux
+   * - AO21x1, OA21x2
+     - 1 each
+     - 1 each
+     - and-or and or-and terms: read-back into an OR tree, a term into a
+       match or a valid
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 1 each
+     - a compare bit
+   * - OR2x2, NAND2x1, NOR2x1
+     - 1 each
+     - 1 each
+     - two-input terms
+   * - INVx1
+     - 2
+     - 2
+     - the flop's Q from its QN, a polarity
+   * - BUFx2
+     - 1
+     - 1
+     - a wire that needs a repeater or more drive
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+     - the group's ties; a constant for a change
+   * - cells, area
+     - 17 cells, 2.06 um2
+     - 18 cells, 2.44 um2
+     -
+
+One group builds a register bit with its reset, read-back and gating on two
+control paths: the SDFHx1 holds the bit, an INVx1 gives Q from QN, the AO22x1
+and the other INVx1 hold it while the write enable is low, an AND2x2 clears
+it on reset, the AO21x1 ORs it into a read-data bit under its select, and
+the second AND2x2 and the NOR2x1 gate two control paths with it (the QN pin
+serves where a path needs the bit inverted). A two-bit term added to a
+compare takes the XOR2x2 and the XNOR2x2 for the bits, the NOR2x1 or the
+AND2x2 to join them, and the OA21x2 or the AO21x1 to fold the term into the
+existing match. A change that needs more, two register bits or a wider
+compare, takes a second group nearby.
+
+Number and pattern
+~~~~~~~~~~~~~~~~~~
+
+The stage finds each level's logic regions by query from the macros and the
+rows: in the partition the logic band between the core's south edge and the
+table row's keep-out, and the compare channels between the two ways of each
+table (the gaps between neighbouring register files at least 5 um wide:
+the back-to-back pairs leave none); at the top the strip below the
+partitions. Each region gets the fewest groups on a regular grid that leave
+no point of it farther than the reach from a group's centre (Manhattan).
+Each group is packed into three rows of free sites at the place nearest its
+grid point where it covers no keep-out of a register file or a partition,
+no tap and no other group. The channels between the partitions have no rows
+and get none.
+
+The reach is set by the longest wire that a change in metal should need,
+and by the area that the final revision's utilization leaves. A spare 25 um
+from the cell that it joins puts about 25 um of wire on either side of it:
+4.3 fF on the platform's mean signal layer (0.173 fF/um), which an x1 gate
+drives some 28 ps slower at the slow corner (INVx1, RVT, 6.4 ps/fF) than a
+nearby load. That is 2.4% of the 1,176 ps period, within what most control
+and compare paths of the partition and the strip keep. A shorter reach
+costs area: at 20 um the partition needs 12 groups in the band and 10 in
+the channels, 45 um2 or 0.47 points of its core, and the final revision,
+at 55.05% in release 1.1, would pass 55.5%. At 25 um it needs 13, 0.28
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region (um)
+     - grid
+     - groups
+   * - partition
+     - logic band, 145.8 x 31.5
+     - 8 x 1
+     - 8
+   * - partition
+     - compare channels, 7.0 x 33.6 each, five
+     - 1 x 1 each
+     - 5
+   * - top
+     - strip, 303.9 x 43.8
+     - 11 x 2
+     - 22
+
+The grid point of one band group falls in the 9 um channel between the two
+checkpoint register files at the band's southwest corner, which is logic
+band too, and it stands there. The top's groups find free sites within
+0.2 um of their grid points beside the strip's register files.
+
+Clock pins
+~~~~~~~~~~
+
+The spare flops' clock pins join the clock tree now, not at the change. A
+flop left on a tie until the change would join the tree in metal alone: it
+could hang only on an existing leaf net, with no new or larger buffer, in a
+tree that the sign-off command holds to its skew and slew limits, and the
+change would have to close timing on a clock that nobody had balanced. Joined
+now, every register of the layout is clocked, as the flow's stage checks and
+the sign-off command's clock checks want it, and a change wires only a
+flop's data pins. The cost is the clock pins' share of the tree's power: 26
+pins in a partition and 66 at the top, against some 1,600 to 2,000 and
+2,300 registers.
+
+The spare stage puts each spare flop's clock pin on the level's clock net.
+At the top the tree builder then clocks them as it clocks the registers: in
+the strip every group stands among registers, and the registers' spread was
+25.1 and 28.9 ps with them, against 32.5 and 22.3 ps in release 1.1 (run
+016). In the partition it does not. As sinks of the tree builder, the flops
+in the compare channels and at the empty east end of the band, far from any
+register, lengthened the partition's tree: the registers' spread at the
+tree stage grew from 16 and 19 ps to 27 and 36 ps, and the routed partition
+lost 10 to 18 ps of setup (run 016). So the partition's tree stage takes the
+spare flops off the clock net while the tree is built, as it does the
+register files, and then hangs each on the leaf net of the ungated tree that
+clocks the register nearest to it (``flow/common/spare_clocks.tcl``,
+``spare_flops_in_tree``), as one more load of about 0.6 fF. Hung so at the
+top too, the flops at the strip's west end, where the nearest ungated leaf
+was far away, came 30 ps late, and the flat skew reached 105.9 ps against
+the limit of 100. Either way a spare flop is clocked behind no clock gate.
+At the top all spare flops are on ``clk``; a change in the ``cfg_clk``
+domain moves a spare flop's clock pin to a ``cfg_clk`` leaf in metal, whose
+10 ns period leaves room for that.
+
+Each spare stands LOCKED, so that no later legalisation moves it. The gates
+and tie cells, and their tie nets, are dont_touch, so that no repair, the
+ECO round included, resizes, buffers or removes them. The flops are not
+dont_touch, because the tree builder must reconnect their clock pins and
+refuses to on a dont_touch cell; nothing else reaches them, since their
+data and scan pins are tied and their outputs are open. The stage writes
+its plan (``spares.txt``: each spare's cell, place and orientation), and the
+spare report check (Erice-BPU checks beyond sign-off, section Spare report)
+holds each routed level to it.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - area (um2)
+     - utilization
+   * - partition
+     - 221
+     - 26.7
+     - +0.28 points of the core (9,644.7 um2)
+   * - top
+     - 396
+     - 53.6
+     - +0.39 points of the strip's core (13,621 um2)
+
+Run 017 gave these routed utilizations, against release 1.1's run 014: the
+partition 51.49% and 55.49% (51.13% and 55.05%), the strip 36.86% and
+36.76% (35.94% and 36.53%). The rest of the change is the flow's own: the
+ECO round's hold buffers, and the top's setup repair to a 20 ps margin.

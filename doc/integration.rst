@@ -10,21 +10,22 @@ does is in the Erice-BPU interface specification, and the budgets below are
 derived in the Erice-BPU timing constraints.
 
 Measured figures name the run that made them. The layouts are those of run
-014, which built every level of both revisions from an empty build folder
-and signed them off (``make signoff``), in the outline of release 1.1. Figures that rest on the register
+017, which built every level of both revisions from an empty build folder
+and signed them off (``make signoff``), in the outline of release 1.1 with
+the spare cells of release 1.2. Figures that rest on the register
 files' typical-only views (power, IR drop and paths through the register
 files) are estimates.
 
 Outline
 -------
 
-The block is a rectangle of 303.912 x 190.08 um (run 014) with its origin
+The block is a rectangle of 303.912 x 190.08 um (run 017) with its origin
 at the lower-left corner, and every position in this note is in um from
 that corner. There is no ring. The partitions stand flush with the west,
 north and east edges, and the top's own logic and register files fill a
 strip along the south edge.
 
-.. list-table:: Partitions in the block (run 014)
+.. list-table:: Partitions in the block (run 017)
    :header-rows: 1
 
    * - instance
@@ -83,7 +84,11 @@ by ``make doc-ports``, which fails when the final revision's pins differ
 from it. The final revision's floorplan takes the base revision's pin file
 at both levels, so the table holds for both revisions, and the sign-off
 command's frozen check holds the final revision's pins, pin order and
-outline to the base revision's (run 014).
+outline to the base revision's (run 017). The partition's pins are those
+of release 1.1. The top's pins keep their edges and layers, but the pin
+placer set them anew on release 1.2's top netlist, which is synthesised
+against the partition's new timing views, and 214 of the 273 moved along
+their edge, by 1.2 um on average and 12.5 um at most.
 
 .. include:: ports_bpu_top.rst
 
@@ -142,31 +147,30 @@ and ``cfg_clk`` are asynchronous, and the register port crosses between
 them inside the block. ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs.
 
 Both modes pass at every corner, in sign-off and in flat timing through
-the partitions (run 014).
+the partitions (run 017).
 
-.. list-table:: Margins at the slow corner (setup) and the fast corner (hold), run 014
+.. list-table:: Margins at the slow corner (setup) and the fast corner (hold), run 017
    :header-rows: 1
 
    * - paths
      - base (ps)
      - final (ps)
    * - setup, the top's own paths (sign-off)
-     - +11.1
-     - +23.0
+     - +62.8
+     - +47.8
    * - hold, the top's own paths (sign-off)
      - +12.1
-     - +12.2
+     - +12.1
    * - setup, flat through the partitions
-     - +11.2
-     - +18.7
+     - +60.2
+     - +59.7
    * - hold, flat through the partitions
-     - +10.9
-     - +12.0
+     - +10.8
+     - +11.5
 
-The worst flat path of the base revision runs inside the block, from the
-flush unit's counter into a north partition's fold registers. In the final
-revision it starts at a branch unit input on its 640 ps budget, ``fl_id``
-to the request stage's clock gate enable.
+In both revisions the worst flat path starts at a branch unit input on its
+budget (``fl_valid`` in the base revision, ``fl_id`` in the final) and ends
+at the request stage's clock gate enable (``u_request.u_s1_gate``).
 
 Clock
 -----
@@ -188,20 +192,20 @@ levels, at the slow corner:
      - limit (ps)
      - run
    * - insertion delay, to the latest clock pin
-     - 370.8
-     - 389.8
+     - 375.8
+     - 398.1
      - 595
-     - 014
+     - 017
    * - skew over all of them
-     - 73.9
-     - 67.3
+     - 68.5
+     - 81.0
      - 100
-     - 014
+     - 017
    * - mean arrival at the top's registers, midway between early and late
-     - 322.9
-     - 345.4
+     - 326.7
+     - 352.6
      -
-     - 014
+     - 017
 
 The budgets count from that mean arrival, so the core's tree must deliver
 ``clk`` to the pin earlier than to the neighbours' registers by as much.
@@ -247,10 +251,11 @@ shift and also opens every clock gate.
 The scan flops have an inverting output only, so a bit leaves its chain
 inverted once for every flop and inverter on the way. The scan shift check
 traced every chain and shifted a pattern through each at 10 ns on both
-revisions (run 014): 768 flops in each partition chain, 2,285 in the top's
+revisions (run 017): 768 flops in each partition chain, 2,285 in the top's
 ``clk`` chain and 3 in its ``cfg_clk`` chain in the base revision, and
-973 flops in each partition chain with the same two top chains in the final. The check is described in the Erice-BPU
-checks beyond sign-off, section Scan shift.
+973 flops in each partition chain with the same two top chains in the
+final. The spare flops stay off the chains. The check is described in the
+Erice-BPU checks beyond sign-off, section Scan shift.
 
 Power
 -----
@@ -260,7 +265,7 @@ which run the whole height of the die. They cross the partitions and drop
 vias onto the partitions' own M6 supply pins, so every partition is fed
 from above along its whole width.
 
-.. list-table:: Supply pins (run 014)
+.. list-table:: Supply pins (runs 014 and 017)
    :header-rows: 1
 
    * - level
@@ -303,30 +308,29 @@ it out as 1.5% at the top and 1.5% inside each partition, because the two
 drops add (the Erice-BPU floorplan, section Power grid). All drop
 figures are estimates.
 
-.. list-table:: Static drop per rail, run 014
+.. list-table:: Static drop per rail, run 017
    :header-rows: 1
 
    * - where
      - share
      - base
      - final
-   * - the top, worst node, VDD / VSS (sign-off; VDD at the strip's
-       register files, VSS at ``u_part1``)
+   * - the top, worst rail (sign-off, at ``u_part1``)
      - 1.5%
-     - 0.90% / 1.00%
-     - 0.89% / 1.01%
+     - 1.00%
+     - 1.01%
    * - the partitions' M6 pins, current spread along them (own check)
      - 1.5%
      - 0.108%
      - 0.109%
    * - inside each partition, from its M6 pins (sign-off)
      - 1.5%
-     - 0.98%
-     - 1.10%
+     - 0.97%
+     - 1.08%
    * - the partitions' cells, from the M7 pins (own check)
      - 3%
-     - 1.091%
-     - 1.214%
+     - 1.078%
+     - 1.194%
 
 Sign-off places each partition's whole current at the partition's centre
 line on each M6 stripe, and the top's straps stand in pairs astride that
@@ -335,10 +339,12 @@ current along the stripes and adds the partition's own drop, which bounds
 the drop at the partition's cells from above.
 
 On the sign-off bench's sustained workload, one block per cycle at the
-typical corner, the block draws 343.2 mW in the base revision and
-346.1 mW in the final (run 014). Each partition's share is 76.3 mW
-and 77.0 mW. Most of it is the register files, so these figures are
-estimates.
+typical corner, the block draws 344.2 mW in the base revision and
+346.6 mW in the final (run 017), spare cells included. Each partition's
+share is 76.5 mW and 77.1 mW. Most of it is the register files, so these
+figures are estimates. The spare cells' leakage is about 0.09 uW on the die
+at the typical corner (1.2 uW at the slow one), by the library's leakage
+averaged over each cell's states.
 
 Routing over the block
 ----------------------
@@ -375,33 +381,85 @@ Timing in the Liberty views that passes through a register file is an
 estimate, from the register files' typical view derated by 10% at every
 corner.
 
-Run 014 built the views of both revisions and read each back once in a
+Run 017 built the views of both revisions and read each back once in a
 fresh session. The LEF and slow Liberty of each level were linked in a
 one-instance wrapper under a core-level SDC, and the routed netlists were
 timed with their slow SPEF against the sign-off figure of the same run:
 
-.. list-table:: Read-back, run 014
+.. list-table:: Read-back, run 017
    :header-rows: 1
 
    * - view
      - base
      - final
    * - ``bpu_part`` LEF and slow Liberty in a wrapper
-     - passes: 315 pins, setup +85.9 ps, hold +69.9 ps
-     - passes: 315 pins, setup +126.5 ps, hold +64.2 ps
+     - passes: 315 pins, setup +124.7 ps, hold +71.1 ps
+     - passes: 315 pins, setup +124.0 ps, hold +79.8 ps
    * - ``bpu_top`` LEF and slow Liberty in a wrapper
-     - passes: 273 pins, setup +134.6 ps, hold +54.8 ps
-     - passes: 273 pins, setup +137.7 ps, hold +52.2 ps
+     - passes: 273 pins, setup +171.1 ps, hold +51.8 ps
+     - passes: 273 pins, setup +175.5 ps, hold +50.6 ps
    * - ``bpu_part`` netlist and slow SPEF, setup against sign-off
-     - +21.0 ps against +20.7 ps
-     - +20.7 ps against +22.9 ps
+     - +23.2 ps against +22.7 ps
+     - +16.9 ps against +16.9 ps
    * - ``bpu_top`` netlist, four partitions and slow SPEF, setup against
        sign-off
-     - +18.3 ps against +11.1 ps
-     - +23.1 ps against +23.0 ps
+     - +58.9 ps against +62.8 ps
+     - +47.7 ps against +47.8 ps
+
+The partition's LEF keeps release 1.1's pins: its signal and supply pin
+shapes and its size are the same as in run 014's views, compared pin by
+pin.
 
 Not read back: the GDS, which the sign-off command's DRC and LVS read, the
 typical and fast Liberty and SPEF, and the shift-mode SDC. The sign-off
 command extracts the same parasitics at every corner in ASAP7, so the three
 SPEF files of a level are equal. The timing views leave out path exceptions
 given with ``-through`` or ``-to``, so they can be tighter than the block.
+
+Changes in metal
+----------------
+
+From release 1.2 every level of both revisions carries spare cells, so that
+a functional change after the base layers are fixed can be made in metal
+alone: 13 groups of 17 cells in each partition and 22 groups of 18 at the
+top, each with two spare flops that the clock tree already clocks (the
+Erice-BPU floorplan, section Spare cells). Their names start with
+``spare_``, their inputs are tied through the groups' own tie cells and
+their outputs are open. The spare report check lists them by kind and
+region for each routed level, with the reach of each kind (the Erice-BPU
+checks beyond sign-off, section Spare report).
+
+A change in metal starts from the routed, filled and signed-off layout of
+the release and of the revision that it changes, at each level it touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start database
+     - spare plan
+   * - ``bpu_part``
+     - ``build/bpu_part-REV/final.odb`` (``final.def`` for sign-off)
+     - ``build/bpu_part-REV/spares.txt``
+   * - ``bpu_top``
+     - ``build/bpu_top-REV/final.odb`` (``final.def`` for sign-off)
+     - ``build/bpu_top-REV/spares.txt``
+
+The start databases are rebuilt exactly from the release's commit, which the
+README names: check it out, point ``build/`` at an empty folder and run
+``make signoff``. It builds each revision's layouts at a fixed thread
+count, seven threads on cores of their own, and the flow repeats exactly at
+a fixed count; ``make layouts-REV`` builds one revision's layouts alone, on
+the same cores and threads. A change to the partition also changes the
+views that the top reads, so the top is timed again on the new views
+(``top-abstract-REV``) before its own change, and the partition keeps its
+pins and outline.
+
+The sign-off command holds such a change to its start with its frozen
+check. The changed level's configuration names the release's ``final.def``
+as the start and keeps ``base_layers`` (the same cells in the same places,
+fill included), ``pins``, ``pin_order`` and ``outline``; the spares that the
+change wires stay where they are, so ``base_layers`` passes only if no cell
+was added, moved, resized or removed. The final revision's configurations
+today hold its pins and outline to the base revision's routed layout in the
+same way.

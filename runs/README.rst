@@ -159,3 +159,29 @@ estimates.
      - 0
      - 0
      - all four SIGNOFF PASS under the release bars
+   * - 016
+     - both levels and revisions with spare cells, scratch build, variants
+       A to G
+     - GDS, ECO; sign-off timing and some checks
+     - D: part +4.7 (final, whole run); top +54.6 (final); flat +41.7 /
+       +39.0. E: part +22.7 / +16.9; flat +32.8 / +13.1. G: flat +60.2 /
+       +59.7
+     - 0
+     - D: flat +12.4 / +11.7. E: part +8.9 / +12.0; flat +11.5 / +10.6.
+       G: flat +10.8 / +11.5
+     - 0
+     - 0
+     - spares 221 per partition, 396 at the top; north pins aimed late on the
+       tree's estimate; ECO design rule repair only on a broken limit;
+       partition spare flops hung after the tree; top setup repair to 20 ps
+   * - 017
+     - both levels and revisions with spare cells, from an empty build
+       folder, release 1.2
+     - GDS, ECO, sign-off, views
+     - part +22.7 / +16.9; top +62.8 / +47.8; flat +60.2 / +59.7
+     - 0
+     - part +8.9 / +12.0; top +12.1 / +12.1; flat +10.8 / +11.5
+     - 0
+     - 0
+     - partition 9,876.1 at 51.5% / 55.5% with 221 spares; die 57,768, strip
+       36.9% / 36.8% with 396; all four SIGNOFF PASS
