@@ -185,3 +185,13 @@ estimates.
      - 0
      - partition 9,876.1 at 51.5% / 55.5% with 221 spares; die 57,768, strip
        36.9% / 36.8% with 396; all four SIGNOFF PASS
+   * - 018
+     - release 1.2: ``signoff run --release`` on every level, on run 017's
+       build
+     - release sign-off
+     - as run 017
+     - 0
+     - as run 017
+     - 0
+     - 0
+     - all four SIGNOFF PASS under the release bars
