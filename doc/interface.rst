@@ -289,6 +289,14 @@ Collisions
        not read for that slot until its tag changes.
    * - update or flush offered during the clearing walk
      - Not accepted until the walk ends.
+   * - ``CTRL`` write and updates in flight
+     - An update reads ``update_enable`` and ``alloc_disable`` once, in its
+       decision cycle R+2, which is a+3 for acceptance in cycle a (a+4 when
+       a flush was accepted in cycle a too). A write that the core performs
+       in cycle W acts on every update whose decision cycle is after W, and
+       on no other: with acceptance in cycle a, on updates with a >= W-2
+       (a >= W-3 beside a flush). All writes of one update see the same
+       value of each bit.
 
 Resets
 ------
@@ -371,7 +379,8 @@ under it.
      - ``CTRL``
      - rw
      - 0x3
-     - [0] ``tagged_enable``, [1] ``update_enable``, [2] ``age_enable``
+     - [0] ``tagged_enable``, [1] ``update_enable``, [2] ``age_enable``,
+       [3] ``alloc_disable`` (release 1.3 on; earlier releases read it as 0)
    * - 0x04
      - ``AGE_PERIOD``
      - rw

@@ -369,6 +369,18 @@ cycle, because the flush takes the read port first).
 With the control bit ``update_enable`` clear, updates are accepted and
 counted but write nothing.
 
+With the control bit ``alloc_disable`` set, a mispredicted update allocates
+no entry: no allocation write reaches a partition and ``ALLOC_COUNT`` does
+not count. Provider, base and useful-bit writes, aging, ``MISPREDICT_COUNT``
+and predictions are as with the bit clear. The bit is added in release 1.3
+as a change in metal at the top of both revisions. It resets to 0, so
+software written for earlier releases, which writes ``CTRL`` with bit 3
+clear, sees their behaviour, and ``CTRL`` still reads 0x3 after a core
+reset. Software finds the bit by writing it and reading it back, since
+earlier releases read it as 0. ``REVISION`` is unchanged. Both control bits
+are read at the update's decision stage, so a ``CTRL`` write meets updates
+in flight by the rule in the interface specification, section Collisions.
+
 Flush
 -----
 
