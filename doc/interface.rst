@@ -367,6 +367,12 @@ performed again after it. An acknowledge that the requester sees high is
 held for at least one whole ``cfg_clk`` cycle, with ``cfg_rdata`` stable
 under it.
 
+The core performs an access once, in one ``clk`` cycle W. With edge e the
+first rising ``clk`` edge that samples ``cfg_req`` high, W is cycle e+2, or
+e+3 when ``cfg_req`` rises within the setup window of edge e, which cannot
+be seen from outside. RTL simulation always shows e+2. A read returns the
+registers of cycle W, and a write takes effect at the edge that ends it.
+
 .. list-table:: Register map (32-bit, in the ``clk`` domain)
    :header-rows: 1
 
@@ -423,7 +429,11 @@ under it.
      - see fields
      - [7:0] revision (1 base, 2 final), [11:8] tables per partition
 
-Other addresses read as 0 and ignore writes. Unused bits read as 0. The
+Other addresses read as 0 and ignore writes. Unused bits read as 0 and
+must be written as 0, because a later release may give them a function:
+release 1.3 gives one to ``CTRL`` bit 3, so a write of 0xFFFFFFFB to
+``CTRL``, which sets the other bits on earlier releases as intended, also
+disables allocation there. The
 counters are 32 bits and wrap. A counter counts an event in the cycle it
 happens, and a read returns the value of the cycle in which the core performs
 it. Aging steps are not counted.

@@ -373,11 +373,13 @@ With the control bit ``alloc_disable`` set, a mispredicted update allocates
 no entry: no allocation write reaches a partition and ``ALLOC_COUNT`` does
 not count. Provider, base and useful-bit writes, aging, ``MISPREDICT_COUNT``
 and predictions are as with the bit clear. The bit is added in release 1.3
-as a change in metal at the top of both revisions. It resets to 0, so
-software written for earlier releases, which writes ``CTRL`` with bit 3
-clear, sees their behaviour, and ``CTRL`` still reads 0x3 after a core
-reset. Software finds the bit by writing it and reading it back, since
-earlier releases read it as 0. ``REVISION`` is unchanged. Both control bits
+as a change in metal at the top of both revisions. It resets to 0, and
+``CTRL`` still reads 0x3 after a core reset, so software that writes unused
+register bits as 0, as the interface specification asks, sees the
+behaviour of earlier releases. Software finds the bit by writing it and
+reading it back, since earlier releases read it as 0, and clears it again
+at once, because allocation stops while it is set. ``REVISION`` is
+unchanged. Both control bits
 are read at the update's decision stage, so a ``CTRL`` write meets updates
 in flight by the rule in the interface specification, section Collisions.
 

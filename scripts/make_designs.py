@@ -87,14 +87,49 @@ def design(level, revision):
     }
 
 
+# An ECO's top reads the patched copies that make puts in its build folder
+# (make eco-sources). Its bench runs every release test and its own, in the
+# sign-off command's twelve runs: four short release runs go two to a run,
+# and the ECO's tests take the two runs so freed.
+ECO_MERGED = {"+test=cfg_reset": "+test=cfg_reset,registers", "+test=tables": "+test=tables,aging_flush"}
+ECOS = {
+    "alloc_disable": [
+        "+test=alloc_disable,alloc_flight,alloc_forward,alloc_reset",
+        "+test=alloc_flight +exact_sync",
+    ],
+}
+
+
+def eco_runs(name):
+    dropped = ["+test=registers", "+test=aging_flush"]
+    runs = [ECO_MERGED.get(run, run) for run in BENCH_RUNS if run not in dropped]
+    return runs + ECOS[name]
+
+
+def eco_design(name, revision):
+    copy = f"build/eco/{name}/"
+    released = design("bpu_top", revision)
+    released["files"] = [copy + path for path in released["files"]]
+    released["bench"]["files"] = [copy + path for path in released["bench"]["files"]]
+    released["bench"]["plusargs"] = eco_runs(name)
+    released["model"] = copy + released["model"]
+    return released
+
+
+def write(name, description):
+    with open(os.path.join(ROOT, "designs", f"{name}.json"), "w") as out:
+        json.dump(description, out, indent=2)
+        out.write("\n")
+
+
 def main():
     os.makedirs(os.path.join(ROOT, "designs"), exist_ok=True)
     for level in ("bpu_part", "bpu_top"):
         for revision in ("base", "final"):
-            path = os.path.join(ROOT, "designs", f"{level}-{revision}.json")
-            with open(path, "w") as out:
-                json.dump(design(level, revision), out, indent=2)
-                out.write("\n")
+            write(f"{level}-{revision}", design(level, revision))
+    for name in ECOS:
+        for revision in ("base", "final"):
+            write(f"bpu_top-{name}-{revision}", eco_design(name, revision))
 
 
 if __name__ == "__main__":
