@@ -14,7 +14,10 @@
 # spare stage placed it, against the plan that the stage wrote (SPARE_PLAN).
 #
 # Environment: LEVEL (bpu_part or bpu_top), CHECK_NAME, DEF_FILE, SPARE_PLAN,
-# PART_LEF (the top), PLATFORM_DIR, RESULTS_FILE, REPORT_FILE
+# PART_LEF (the top), PLATFORM_DIR, RESULTS_FILE, REPORT_FILE, and after a
+# change in metal USED_SPARES, a file whose first column names the spares
+# that the change wired: those must be wired, and are left out of the ties,
+# loads and reach.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
@@ -113,6 +116,19 @@ foreach inst [$block getInsts] {
     set spare_area [expr { $spare_area + $area }]
   } else {
     lappend logic $inst
+  }
+}
+
+# spares that a change in metal wired
+set used {}
+if { [info exists ::env(USED_SPARES)] } {
+  set file [open $::env(USED_SPARES)]
+  foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    lappend used [lindex $line 0]
+  }
+  close $file
+  if { [llength $used] == 0 } {
+    error "no used spare listed in $::env(USED_SPARES)"
   }
 }
 
@@ -269,7 +285,7 @@ set clocked 0
 set clock_bterm [$block findBTerm $clock_port]
 foreach inst $spares {
   set kind [dict get $kind_of $inst]
-  if { $kind in $tie_kinds } {
+  if { $kind in $tie_kinds || [$inst getName] in $used } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -315,6 +331,9 @@ set loaded {}
 set open_outputs 0
 foreach inst $spares {
   set kind [dict get $kind_of $inst]
+  if { [$inst getName] in $used } {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if { ![$iterm isOutputSignal] } {
       continue
@@ -344,6 +363,34 @@ foreach inst $spares {
 result [expr { [llength $loaded] == 0 && $open_outputs > 0 }] spare_loads \
   "[expr { [llength $loaded] ? [first $loaded] : "no spare output drives a load beyond its group's tied inputs" }]"
 
+# Used spares: each listed one is a spare and drives a load of the logic
+if { [llength $used] > 0 } {
+  set unwired {}
+  foreach spare_name $used {
+    set inst [$block findInst $spare_name]
+    if { $inst eq "NULL" || ![dict exists $kind_of $inst] } {
+      lappend unwired "$spare_name is no spare of the level"
+      continue
+    }
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        foreach load [[$iterm getNet] getITerms] {
+          if { $load ne $iterm && ![string match spare_*_TIE* [[$load getInst] getName]] } {
+            set driving 1
+          }
+        }
+      }
+    }
+    if { !$driving } {
+      lappend unwired "$spare_name drives nothing"
+    }
+  }
+  result [expr { [llength $unwired] == 0 }] spare_used \
+    "[expr { [llength $unwired] ? [first $unwired] : "[llength $used] spares wired by the change, [expr { [llength $spares] - [llength $used] }] still tied and open" }]"
+  figure spare_used [llength $used]
+}
+
 # share of the level
 note spare_share "[llength $spares] of $level_cells cells ([format %.2f [expr { 100.0 * [llength $spares] / max(1, $level_cells) }]]%),\
   [format %.1f $spare_area] of [format %.1f $level_area] um2 of cells ([format %.2f [expr { 100.0 * $spare_area / max(1e-9, $level_area) }]]%)"
@@ -360,7 +407,7 @@ set distances [dict create]
 foreach kind $planned {
   set sites {}
   dict for {inst k} $kind_of {
-    if { $k eq $kind } {
+    if { $k eq $kind && [$inst getName] ni $used } {
       lappend sites [centre $inst]
     }
   }
@@ -423,6 +470,14 @@ foreach kind $planned {
   if { [dict exists $distances $kind] } {
     lassign [dict get $distances $kind] worst cell
     puts $out [format "%-14s %12s  %s" $kind [um $worst] $cell]
+  }
+}
+if { [llength $used] > 0 } {
+  puts $out ""
+  puts $out "used by the change in metal:"
+  foreach spare_name $used {
+    set inst [$block findInst $spare_name]
+    puts $out [format "  %-32s %s" $spare_name [expr { $inst eq "NULL" ? "missing" : [[$inst getMaster] getName] }]]
   }
 }
 puts $out ""

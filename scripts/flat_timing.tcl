@@ -135,6 +135,30 @@ if { [regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   lappend results "note $unannotated drivers without parasitics"
 }
 
+# Slack through the pins that a change in metal joins or loads (PIN_LIST, one
+# pin a line), for its record: a pin that this netlist lacks is written as
+# absent, one that no path crosses as unconstrained.
+if { [info exists ::env(PIN_LIST)] } {
+  set file [open $::env(PIN_LIST)]
+  set pin_names [split [string trim [read $file]] \n]
+  close $file
+  set pin_file [open $stem.pins.txt w]
+  foreach pin_name $pin_names {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      puts $pin_file "$pin_name absent absent"
+      continue
+    }
+    set slacks {}
+    foreach side {max min} {
+      set value [get_property $pin slack_$side]
+      lappend slacks [expr { $value eq "" || abs($value) > 1e6 ? "unconstrained" : [format %.1f $value] }]
+    }
+    puts $pin_file "$pin_name [join $slacks { }]"
+  }
+  close $pin_file
+}
+
 set summary [open $stem.results.txt w]
 puts $summary [join $results "\n"]
 close $summary

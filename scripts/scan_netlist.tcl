@@ -166,11 +166,21 @@ close $chains
 
 # Every scan flop lies on a chain but the spare flops (spare_*), which stay
 # off the chains with their scan pins tied, as the spare report check holds.
+# A spare that a change in metal wired (USED_SPARES, first column after the
+# heading) is a scan flop like any other.
+set used {}
+if { [info exists ::env(USED_SPARES)] } {
+  set file [open $::env(USED_SPARES)]
+  foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    lappend used [lindex $line 0]
+  }
+  close $file
+}
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    if { [string match spare_* [$inst getName]] } {
+    if { [string match spare_* [$inst getName]] && [$inst getName] ni $used } {
       incr spare_flops
       if { [dict exists $visited [$inst getName]] } {
         error "spare flop [$inst getName] lies on a chain"
