@@ -1,0 +1,258 @@
+# Changes in metal on the released tops: patched sources, synthesis of the
+# patched RTL, the ECO stages on the top as make rebuilds it, and the checks,
+# record and views of the changed top. An ECO named NAME keeps its RTL and
+# test patches and its scripts in eco/NAME/, and its sign-off configuration
+# in signoff/bpu_top-NAME.toml.
+
+ECOS := alloc_disable
+ECO_COPIES = $(BUILD)/eco
+ECO_SCRIPTS = connect.tcl eco_procs.tcl trim.py route.tcl splice.py finish.tcl slack.tcl
+ECO_SIGNOFF_CORES ?= 4
+
+# The changed nets are routed on M2 to M4 and reach the cells' pins on M1,
+# so every layer from M5 up keeps its shapes.
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M4
+
+# After the change every pin that it joins or loads keeps this much setup
+# and the top's hold margin (flow/top/settings.tcl), or what it had.
+ECO_SETUP_FLOOR_PS := 10
+ECO_HOLD_FLOOR_PS := 12
+
+# Copies of rtl/ and tb/ with the ECO's patches, the RTL's first
+define eco_source_rules
+$(ECO_COPIES)/$(1)/patched: $$(call hashed,$$(sort $$(shell find rtl tb -type f)) $$(sort $$(wildcard eco/$(1)/*.patch)))
+	rm -rf $(ECO_COPIES)/$(1)/rtl $(ECO_COPIES)/$(1)/tb && mkdir -p $(ECO_COPIES)/$(1)
+	cp -r rtl tb $(ECO_COPIES)/$(1)/
+	for patch in $$(sort $$(wildcard eco/$(1)/*.patch)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_COPIES)/$(1) < $$$$patch || exit 1; \
+	done
+	touch $$@
+
+.PHONY: eco-sources-$(1)
+eco-sources-$(1): $(ECO_COPIES)/$(1)/patched
+endef
+
+# One ECO on one revision's top: $(1) ECO, $(2) revision
+define eco_rules
+ECO_DIR_$(1)_$(2) = $(BUILD)/bpu_top-$(1)-$(2)
+ECO_RELEASED_$(1)_$(2) = $(BUILD)/bpu_top-$(2)
+ECO_ENV_$(1)_$(2) = CORNERS='slow fast' ECO_START=$$(abspath $$(ECO_RELEASED_$(1)_$(2)))/final.odb \
+  ECO_PARASITICS=$$(abspath $$(ECO_DIR_$(1)_$(2)))/before/parasitics \
+  ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+
+# The patched RTL's netlist, against the partition's slow view: the reference
+# for equivalence, never a layout
+$$(ECO_DIR_$(1)_$(2))/synth/results/1_2_yosys.v: $(ECO_COPIES)/$(1)/patched $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.lib \
+    $$(call hashed,$(TOP_SDC) flow/rtl.mk flow/bpu_top.mk tools/synth.tcl tools/orfs/synth.mk)
+	taskset -c $$(TOP_CPUS) $$(call orfs_synth,bpu_top,$(2),$$(ECO_DIR_$(1)_$(2))/synth,$(TOP_SDC)) \
+	  PART_LIB=$$(abspath $(BUILD)/bpu_part-$(2)/abstract/bpu_part_WC.lib) \
+	  'VERILOG_FILES=$$(addprefix $$(abspath $(ECO_COPIES)/$(1))/,$$(call top_rtl,$(2)))'
+
+# the sign-off command's parasitics of the released top, for the slack before
+$$(ECO_DIR_$(1)_$(2))/before/parasitics/SS.spef: $$(ECO_RELEASED_$(1)_$(2))/final.def
+	mkdir -p $$(ECO_DIR_$(1)_$(2))/logs
+	rm -rf $$(ECO_DIR_$(1)_$(2))/before
+	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$(2) --only parasitics -j $(ECO_SIGNOFF_CORES) \
+	  --out $$(ECO_DIR_$(1)_$(2))/before > $$(ECO_DIR_$(1)_$(2))/logs/before_parasitics.log 2>&1 \
+	  || { tail -20 $$(ECO_DIR_$(1)_$(2))/logs/before_parasitics.log; exit 1; }
+	test -s $$@ && test -s $$(@D)/FF.spef
+
+# The change: spares wired by query, the changed nets routed with every
+# other net held, their wiring spliced into the connected layout, and the
+# database, netlist and parasitics of the result
+$$(ECO_DIR_$(1)_$(2))/final.odb: $$(ECO_RELEASED_$(1)_$(2))/final.odb $$(ECO_DIR_$(1)_$(2))/before/parasitics/SS.spef \
+    $$(call hashed,$$(addprefix eco/$(1)/,$(ECO_SCRIPTS)) $(TOP_STAGE_SOURCES))
+	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_connect,eco/$(1)/connect.tcl,$$(ECO_DIR_$(1)_$(2))/eco.connected.def,,eco/$(1)/connect.tcl,$$(ECO_ENV_$(1)_$(2)))
+	python3 eco/$(1)/trim.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_TOP_LAYER) $$(ECO_DIR_$(1)_$(2))/eco.connected.def \
+	  $$(ECO_DIR_$(1)_$(2))/eco.trim_nets.txt $$(ECO_DIR_$(1)_$(2))/eco.trim_pins.txt > $$(ECO_DIR_$(1)_$(2))/logs/eco_trim.log 2>&1 \
+	  || { cat $$(ECO_DIR_$(1)_$(2))/logs/eco_trim.log; exit 1; }
+	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_route,eco/$(1)/route.tcl,$$(ECO_DIR_$(1)_$(2))/eco.routed_scratch.def,,eco/$(1)/route.tcl,$$(ECO_ENV_$(1)_$(2)))
+	cd $$(ECO_DIR_$(1)_$(2)) && python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
+	  eco.changed_nets.txt eco.branch_nets.txt reports/eco.route_drc.rpt final.def > logs/eco_splice.log 2>&1 \
+	  || { cat logs/eco_splice.log; exit 1; }
+	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_finish,eco/$(1)/finish.tcl,$$(ECO_DIR_$(1)_$(2))/final.odb,,eco/$(1)/finish.tcl,$$(ECO_ENV_$(1)_$(2)))
+	test -s $$(ECO_DIR_$(1)_$(2))/final.v && test -s $$(ECO_DIR_$(1)_$(2))/final.spef
+
+$$(ECO_DIR_$(1)_$(2))/final.def $$(ECO_DIR_$(1)_$(2))/final.v $$(ECO_DIR_$(1)_$(2))/final.spef: $$(ECO_DIR_$(1)_$(2))/final.odb
+
+$$(ECO_DIR_$(1)_$(2))/final.gds: $$(ECO_DIR_$(1)_$(2))/final.odb $(BUILD)/bpu_part-$(2)/final.gds
+	mkdir -p $$(ECO_DIR_$(1)_$(2))/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(ECO_DIR_$(1)_$(2))/objects/klayout.lyt --lef-files $(PART_LEFS) $(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef \
+	  --reference-dir $$(ECO_DIR_$(1)_$(2))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=bpu_top \
+	  -rd in_def=$$$$(realpath $$(ECO_DIR_$(1)_$(2)))/final.def \
+	  -rd in_files="$(PART_GDS) $$(abspath $(BUILD)/bpu_part-$(2)/final.gds)" -rd seal_file= \
+	  -rd out_file=$$(abspath $$@) -rd tech_file=$$(abspath $$(ECO_DIR_$(1)_$(2)))/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$(ECO_DIR_$(1)_$(2))/logs/gds.log 2>&1 \
+	  || { tail -20 $$(ECO_DIR_$(1)_$(2))/logs/gds.log; exit 1; }
+	test -s $$@
+
+$$(ECO_DIR_$(1)_$(2))/final.png: $$(ECO_DIR_$(1)_$(2))/final.odb $$(call hashed,flow/top/image.tcl)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$(ECO_DIR_$(1)_$(2))/final.def IMAGE_FILE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_LEF=$(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef \
+	  openroad -exit -no_init -no_splash flow/top/image.tcl > $$(@:.png=.image.log) 2>&1 \
+	  || { tail -20 $$(@:.png=.image.log); exit 1; }
+	test -s $$@
+
+.PHONY: eco-$(1)-$(2) eco-synth-$(1)-$(2)
+eco-synth-$(1)-$(2): $$(ECO_DIR_$(1)_$(2))/synth/results/1_2_yosys.v
+eco-$(1)-$(2): $$(ECO_DIR_$(1)_$(2))/final.gds $$(ECO_DIR_$(1)_$(2))/synth/results/1_2_yosys.v
+endef
+
+# The rules are made in the Makefile, once every include has set the
+# variables that they read.
+
+# The project's own checks on a changed top, with the released partitions:
+# $(1) ECO, $(2) revision. They read what the ECO stages and the last sign-off
+# runs left and rebuild nothing.
+define eco_check_rules
+ECO_CHECK_$(1)_$(2) = $(CHECKS_DIR)/$(1)-$(2)
+ECO_NAME_$(1)_$(2) = bpu_top-$(1)-$(2)
+ECO_USED_$(1)_$(2) = $$(abspath $$(ECO_DIR_$(1)_$(2)))/reports/eco.spares.rpt
+ECO_PINS_$(1)_$(2) = $$(abspath $$(ECO_DIR_$(1)_$(2)))/eco.pins.txt
+
+# Flat timing at each corner in each mode, with the slack through the
+# changed pins, of the changed top (after) and of the released one (before)
+$(foreach corner,slow fast,$(foreach mode,func shift,
+$$(ECO_CHECK_$(1)_$(2))/flat/$(corner)_$(mode).results.txt: FORCE
+	mkdir -p $$(@D)
+	$$(call need,$$(ECO_DIR_$(1)_$(2))/final.v $$(ECO_DIR_$(1)_$(2))/final.spef $$(ECO_PINS_$(1)_$(2)) \
+	  $$(call check_netlist,bpu_part,$(2)) $$(call check_spef,bpu_part,$(2),$(corner)))
+	$$(call check_pnr,$$(@D)/$(corner)_$(mode).log,scripts/flat_timing.tcl,CHECK_NAME=$$(ECO_NAME_$(1)_$(2)) \
+	  CORNER=$(corner) SIGNOFF_MODE=$(mode) CLOCKS=propagated SDC_FILE=$(abspath $(TOP_SDC)) \
+	  TOP_NETLIST=$$(ECO_DIR_$(1)_$(2))/final.v TOP_SPEF=$$(ECO_DIR_$(1)_$(2))/final.spef \
+	  PART_NETLIST=$$(call check_netlist,bpu_part,$(2)) PART_SPEF=$$(call check_spef,bpu_part,$(2),$(corner)) \
+	  PIN_LIST=$$(ECO_PINS_$(1)_$(2)) REPORT_STEM=$$(abspath $$(@D))/$(corner)_$(mode))
+	test -s $$@
+
+$$(ECO_CHECK_$(1)_$(2))/flat_before/$(corner)_$(mode).pins.txt: FORCE
+	mkdir -p $$(@D)
+	$$(call need,$$(call check_netlist,bpu_top,$(2)) $$(call check_spef,bpu_top,$(2),$(corner)) $$(ECO_PINS_$(1)_$(2)) \
+	  $$(call check_netlist,bpu_part,$(2)) $$(call check_spef,bpu_part,$(2),$(corner)))
+	$$(call check_pnr,$$(@D)/$(corner)_$(mode).log,scripts/flat_timing.tcl,CHECK_NAME=bpu_top-$(2) \
+	  CORNER=$(corner) SIGNOFF_MODE=$(mode) CLOCKS=propagated SDC_FILE=$(abspath $(TOP_SDC)) \
+	  TOP_NETLIST=$$(call check_netlist,bpu_top,$(2)) TOP_SPEF=$$(call check_spef,bpu_top,$(2),$(corner)) \
+	  PART_NETLIST=$$(call check_netlist,bpu_part,$(2)) PART_SPEF=$$(call check_spef,bpu_part,$(2),$(corner)) \
+	  PIN_LIST=$$(ECO_PINS_$(1)_$(2)) REPORT_STEM=$$(abspath $$(@D))/$(corner)_$(mode))
+	test -s $$@
+))
+
+# Slack through the changed pins at the level, on the sign-off command's
+# parasitics, of the released top and of the changed one, in each mode
+$(foreach mode,func shift,$(foreach side,before after,
+$$(ECO_CHECK_$(1)_$(2))/level/$(side)_$(mode).txt: FORCE
+	mkdir -p $$(@D)
+	$$(call need,$$(if $$(filter before,$(side)),$$(ECO_RELEASED_$(1)_$(2))/final.odb $$(ECO_DIR_$(1)_$(2))/before/parasitics/SS.spef,$$(ECO_DIR_$(1)_$(2))/final.odb $(BUILD)/signoff/$$(ECO_NAME_$(1)_$(2))/parasitics/SS.spef) $$(ECO_PINS_$(1)_$(2)))
+	$$(call top_run,$$(@D),$(2),$(side)_$(mode),eco/$(1)/slack.tcl,$$@,,eco/$(1)/slack.tcl,CORNERS='slow fast' SIGNOFF_MODE=$(mode) \
+	  SLACK_LAYOUT=$$(abspath $$(if $$(filter before,$(side)),$$(ECO_RELEASED_$(1)_$(2)),$$(ECO_DIR_$(1)_$(2))))/final.odb \
+	  SLACK_PARASITICS=$$(abspath $$(if $$(filter before,$(side)),$$(ECO_DIR_$(1)_$(2))/before,$(BUILD)/signoff/$$(ECO_NAME_$(1)_$(2))))/parasitics \
+	  PIN_LIST=$$(ECO_PINS_$(1)_$(2)) SLACK_REPORT=$$(abspath $$@))
+))
+
+.PHONY: check-flat-$(1)-$(2) check-slack-$(1)-$(2) check-scan-$(1)-$(2) check-xprop-$(1)-$(2) check-targets-$(1)-$(2) check-spares-$(1)-$(2) checks-$(1)-$(2)
+check-flat-$(1)-$(2): $(foreach corner,slow fast,$(foreach mode,func shift,$$(ECO_CHECK_$(1)_$(2))/flat/$(corner)_$(mode).results.txt))
+	@$$(call check_verdict,$$^)
+
+# the changed pins' slack before and after, at the level and flat
+check-slack-$(1)-$(2): $(foreach mode,func shift,$(foreach side,before after,$$(ECO_CHECK_$(1)_$(2))/level/$(side)_$(mode).txt)) \
+    $(foreach corner,slow fast,$(foreach mode,func shift,$$(ECO_CHECK_$(1)_$(2))/flat/$(corner)_$(mode).results.txt $$(ECO_CHECK_$(1)_$(2))/flat_before/$(corner)_$(mode).pins.txt))
+	python3 scripts/eco_slack.py --name $$(ECO_NAME_$(1)_$(2)) --setup $(ECO_SETUP_FLOOR_PS) --hold $(ECO_HOLD_FLOOR_PS) \
+	  $(foreach mode,func shift,--pair level_$(mode) $$(ECO_CHECK_$(1)_$(2))/level/before_$(mode).txt $$(ECO_CHECK_$(1)_$(2))/level/after_$(mode).txt \
+	    --pair flat_$(mode) $$(ECO_CHECK_$(1)_$(2))/flat_before/slow_$(mode).pins.txt$$(comma)$$(ECO_CHECK_$(1)_$(2))/flat_before/fast_$(mode).pins.txt \
+	    $$(ECO_CHECK_$(1)_$(2))/flat/slow_$(mode).pins.txt$$(comma)$$(ECO_CHECK_$(1)_$(2))/flat/fast_$(mode).pins.txt) \
+	  --table $$(ECO_CHECK_$(1)_$(2))/slack.rpt --results $$(ECO_CHECK_$(1)_$(2))/slack.results.txt
+	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/slack.results.txt)
+
+# Scan shift through every chain of the changed top, the new flop among them
+check-scan-$(1)-$(2): $(CHECKS_DIR)/$(2)/scan/bpu_part/chains.txt $(CHECK_MODELS)/models.f
+	mkdir -p $$(ECO_CHECK_$(1)_$(2))/scan/bpu_top
+	$$(call need,$$(ECO_DIR_$(1)_$(2))/final.def $$(call check_part_lef,$(2)) $$(ECO_USED_$(1)_$(2)))
+	$$(call check_pnr,$$(ECO_CHECK_$(1)_$(2))/scan/bpu_top/netlist.log,scripts/scan_netlist.tcl, \
+	  OUTPUT_DIR=$$(abspath $$(ECO_CHECK_$(1)_$(2)))/scan/bpu_top DEF_FILE=$$(ECO_DIR_$(1)_$(2))/final.def \
+	  PART_LEF=$$(call check_part_lef,$(2)) PART_CHAINS=$$(abspath $$<) USED_SPARES=$$(ECO_USED_$(1)_$(2)))
+	$$(call scan_sim,$$(ECO_CHECK_$(1)_$(2))/scan/bpu_top,$(CHECKS_DIR)/$(2)/scan/bpu_part/netlist.v $$(ECO_CHECK_$(1)_$(2))/scan/bpu_top/netlist.v,$$(ECO_NAME_$(1)_$(2)))
+	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/scan/bpu_top/results.txt)
+
+# four-state start of the patched RTL
+check-xprop-$(1)-$(2): $(ECO_COPIES)/$(1)/patched
+	$$(call xprop_sim,$$(addprefix $(ECO_COPIES)/$(1)/,$$(call top_rtl,$(2))),$$(ECO_CHECK_$(1)_$(2))/xprop,$$(ECO_NAME_$(1)_$(2)))
+	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/xprop/results.txt)
+
+# the targets of the changed top, with the released partition's figures
+check-targets-$(1)-$(2): $$(ECO_CHECK_$(1)_$(2))/flat/slow_func.results.txt
+	mkdir -p $$(ECO_CHECK_$(1)_$(2))/targets
+	$$(call need,$$(ECO_DIR_$(1)_$(2))/final.def $$(call check_part_lef,$(2)) $(CHECKS_DIR)/$(2)/targets/bpu_part.results.txt)
+	$$(call check_pnr,$$(ECO_CHECK_$(1)_$(2))/targets/bpu_top.log,scripts/check_targets.tcl,LEVEL=bpu_top \
+	  CHECK_NAME=$$(ECO_NAME_$(1)_$(2)) REVISION=$(2) DEF_FILE=$$(ECO_DIR_$(1)_$(2))/final.def \
+	  PART_LEF=$$(call check_part_lef,$(2)) PART_FIGURES=$(CHECKS_DIR)/$(2)/targets/bpu_part.results.txt \
+	  CLOCK_FIGURES=$$(abspath $$(ECO_CHECK_$(1)_$(2)))/flat/slow_func.clock.txt \
+	  RESULTS_FILE=$$(abspath $$(ECO_CHECK_$(1)_$(2)))/targets/bpu_top.results.txt)
+	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/targets/bpu_top.results.txt)
+
+# the spare report: the used spares wired, every other one still tied and open
+check-spares-$(1)-$(2):
+	mkdir -p $$(ECO_CHECK_$(1)_$(2))/spares
+	$$(call need,$$(ECO_DIR_$(1)_$(2))/final.def $$(call check_part_lef,$(2)) $(BUILD)/bpu_top-$(2)/spares.txt $$(ECO_USED_$(1)_$(2)))
+	USED_SPARES=$$(ECO_USED_$(1)_$(2)) $$(call spare_run,$(1)-$(2),bpu_top,$$(ECO_DIR_$(1)_$(2))/final.def,$$(ECO_CHECK_$(1)_$(2))/spares/bpu_top)
+	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/spares/bpu_top.results.txt)
+
+# The partition and its floorplan are the release's, and [frozen] holds the
+# top's pins, outline and base layers at sign-off, so the floorplan check is
+# the released revision's own.
+checks-$(1)-$(2):
+	status=0; \
+	for check in flat-$(1)-$(2) slack-$(1)-$(2) scan-$(1)-$(2) xprop-$(1)-$(2) targets-$(1)-$(2) spares-$(1)-$(2) floorplan-$(2); do \
+	  $$(MAKE) --no-print-directory check-$$$$check || status=1; \
+	done; \
+	exit $$$$status
+endef
+
+# Hand-off views of a changed top (its partitions' are the release's) and
+# their read-back: $(1) ECO, $(2) revision. The view rules themselves are
+# those of the released levels (tools/views.mk), made for the name ECO-REV.
+define eco_view_rules
+.PHONY: views-$(1)-$(2) views-readback-$(1)-$(2)
+views-$(1)-$(2): $$(call view_files,$(1)-$(2),bpu_top)
+
+views-readback-$(1)-$(2): $$(call view_files,$(1)-$(2),bpu_top) $$(call view_files,$(2),bpu_part)
+	rm -rf $$(call readback_dir,$(1)-$(2)) && mkdir -p $$(call readback_dir,$(1)-$(2))
+	$$(call need,$$(call view_signoff,bpu_top,$(1)-$(2))/report.json)
+	$$(call readback_run,$(1)-$(2),bpu_top,abstract)
+	$$(call readback_run,$(1)-$(2),bpu_top,netlist,SIGNOFF_REPORT=$$(abspath $$(call view_signoff,bpu_top,$(1)-$(2)))/report.json \
+	  PART_VIEW_DIR=$$(abspath $(VIEWS_DIR)/$(2)/bpu_part))
+	@$$(call check_verdict,$$(call readback_dir,$(1)-$(2))/results.txt)
+endef
+
+# The patched bench in Verilator, as sign-off builds it, with the release's
+# bench faults and the ECO's own: $(1) ECO, $(2) revision
+ECO_BENCH_FAULTS_alloc_disable = "+test=alloc_disable +inject=alloc_disable|register 0x1c read" \
+  "+test=alloc_flight +inject=alloc_flight|register 0x1c read"
+
+define eco_sim_rules
+ECO_SIM_$(1)_$(2) = $(SIM_BUILD)/$(1)-$(2)
+
+$$(ECO_SIM_$(1)_$(2))/verilator/bench: $(ECO_COPIES)/$(1)/patched $(MACRO_MODELS)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$(@D)/obj -o ../bench \
+	  $$(addprefix $(ECO_COPIES)/$(1)/,$$(call top_rtl,$(2)) $(BENCH_SOURCES)) $(MACRO_MODELS) $(KIT_SEQ_MODEL) \
+	  > $$(@D)/build.log 2>&1 || { grep -m5 '%Error' $$(@D)/build.log; tail -5 $$(@D)/build.log; exit 1; }
+	test -x $$@
+
+$$(ECO_SIM_$(1)_$(2))/faults.txt: tools/sim.mk tools/eco.mk
+	mkdir -p $$(@D)
+	printf '%s\n' $(BENCH_FAULTS) $$(ECO_BENCH_FAULTS_$(1)) > $$@
+
+.PHONY: sim-faults-$(1)-$(2)
+sim-faults-$(1)-$(2): $$(ECO_SIM_$(1)_$(2))/verilator/bench $$(ECO_SIM_$(1)_$(2))/faults.txt
+	@mkdir -p $$(ECO_SIM_$(1)_$(2))/faults; \
+	failed=0; \
+	while IFS='|' read -r args message; do \
+	  log=$$(ECO_SIM_$(1)_$(2))/faults/$$$$(echo $$$$args | tr -d '+' | tr ' ' ',').log; \
+	  timeout $(SIM_TIMEOUT) $$< $$$$args +period_ns=$(SIM_PERIOD_NS) > $$$$log 2>&1 </dev/null; code=$$$$?; \
+	  if [ $$$$code != 0 ] && grep -q 'BENCH FAIL' $$$$log && grep -q -- "$$$$message" $$$$log; then echo "fails as it must ($(1)-$(2)): $$$$args"; \
+	  else echo "NOT CAUGHT ($(1)-$(2)): $$$$args, no \"$$$$message\" ($$$$log)"; failed=1; fi; \
+	done < $$(ECO_SIM_$(1)_$(2))/faults.txt; \
+	test $$$$failed = 0
+endef
