@@ -59,14 +59,24 @@ CI_OUT := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 3
 CI_CONFIGS := $(foreach level,bpu_top bpu_part,$(addprefix $(level)-,$(REVISIONS)))
+CI_ECO_CONFIGS := $(foreach eco,$(ECOS),$(addprefix $(eco)-,$(REVISIONS)))
 
-.PHONY: ci ci-function ci-layout ci-early $(addprefix ci-function-,$(CI_CONFIGS))
+.PHONY: ci ci-function ci-layout ci-early $(addprefix ci-function-,$(CI_CONFIGS) $(CI_ECO_CONFIGS))
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j 4 ci-function
-	$(MAKE) sim-faults
+	$(MAKE) sim-faults sim-faults-eco
 	$(MAKE) ci-layout
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS))
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS) $(CI_ECO_CONFIGS))
+
+# the same on each ECO's patched top, ECO-REV
+$(addprefix ci-function-,$(CI_ECO_CONFIGS)): ci-function-%: eco-sources
+	@mkdir -p $(CI_OUT)/logs
+	eco=$$(echo $* | sed 's/-[a-z]*$$//'); revision=$$(echo $* | sed 's/.*-//'); \
+	$(SIGNOFF) run signoff/bpu_top-$$eco.toml -D variant=$$revision --only $(CI_CHECKS) \
+	  -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/bpu_top-$* > $(CI_OUT)/logs/bpu_top-$*.log 2>&1; \
+	status=$$?; tail -25 $(CI_OUT)/logs/bpu_top-$*.log; exit $$status
 
 # one sign-off run of the function checks per level and revision
 $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%:
@@ -91,7 +101,8 @@ ci-early: $(BUILD)/bpu_part-base/7_place.odb $(BUILD)/bpu_part-final/synth/resul
 # Sign-off: every level of both revisions from the sources to GDS, ECO
 # rounds included, the sign-off command's whole run on each (the partition
 # first, since the top's level check reads its report), then the project's
-# own checks. Every step runs, and the target fails if any did. With -j 2 the
+# own checks and the views, and the same for each change in metal on the
+# released top. Every step runs, and the target fails if any did. With -j 2 the
 # final revision's layouts are built on cores of their own while the base
 # revision is signed off, and the whole sign-off runs go one at a time.
 SIGNOFF_CORES ?= 6
@@ -102,8 +113,9 @@ SIGNOFF_CPUS_final ?= 7-13
 signoff: $(addprefix signoff-,$(REVISIONS))
 
 # The final revision is held to the base revision's routed pins and outline.
-layouts-base: part-gds-base top-abstract-base top-gds-base
-layouts-final: part-gds-final top-abstract-final top-gds-final part-final-base top-final-base
+# Each ECO's changed top is made from the released one.
+layouts-base: part-gds-base top-abstract-base top-gds-base $(foreach eco,$(ECOS),eco-$(eco)-base)
+layouts-final: part-gds-final top-abstract-final top-gds-final part-final-base top-final-base $(foreach eco,$(ECOS),eco-$(eco)-final)
 $(foreach revision,$(REVISIONS),$(eval layouts-$(revision): PART_CPUS = $(SIGNOFF_CPUS_$(revision))))
 $(foreach revision,$(REVISIONS),$(eval layouts-$(revision): TOP_CPUS = $(SIGNOFF_CPUS_$(revision))))
 layouts-%: FLOW_THREADS = 7
@@ -117,6 +129,11 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: layouts-%
 	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks-$* CHECK_THREADS=7 || status=1; \
 	$(MAKE) --no-print-directory views-$* views-readback-$* || status=1; \
+	for eco in $(ECOS); do \
+	  $(SIGNOFF) run signoff/bpu_top-$$eco.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
+	  $(MAKE) --no-print-directory checks-$$eco-$* CHECK_THREADS=7 || status=1; \
+	  $(MAKE) --no-print-directory views-$$eco-$* views-readback-$$eco-$* || status=1; \
+	done; \
 	exit $$status
 
 # Pin tables of both levels for the integration notes, from the routed
@@ -161,6 +178,19 @@ doc-ports: $(foreach level,$(PORT_LEVELS),$(foreach revision,$(REVISIONS),$(call
 	done; \
 	exit $$status
 
+# Changes in metal on the released tops, each with its sources, layouts,
+# checks and views (tools/eco.mk)
+$(foreach eco,$(ECOS),$(eval $(call eco_source_rules,$(eco))))
+$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(eco),$(revision)))))
+$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_check_rules,$(eco),$(revision)))))
+$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(eco)-$(revision),bpu_top,$(BUILD)/bpu_top-$(eco)-$(revision)/final,$(TOP_SDC),$(VIEWS_DIR)/$(revision)/bpu_part/bpu_part_%.lib))))
+$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_view_rules,$(eco),$(revision)))))
+$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_sim_rules,$(eco),$(revision)))))
+
+.PHONY: eco-sources sim-faults-eco
+eco-sources: $(addprefix eco-sources-,$(ECOS))
+sim-faults-eco: $(foreach eco,$(ECOS),$(addprefix sim-faults-$(eco)-,$(REVISIONS)))
+
 .PHONY: designs
 designs:
 	python3 scripts/make_designs.py
@@ -174,4 +204,5 @@ help:
 	@echo "sign-off: signoff signoff-REV layouts-REV"
 	@echo "hand-off: views-REV views-readback-REV doc-ports"
 	@echo "checks: ci ci-function ci-flow ci-equivalence ci-floorplan ci-early"
-	@echo "REV is one of: $(REVISIONS)"
+	@echo "changes in metal: eco-sources eco-ECO-REV checks-ECO-REV views-ECO-REV views-readback-ECO-REV sim-faults-eco"
+	@echo "REV is one of: $(REVISIONS); ECO is one of: $(ECOS)"
