@@ -195,7 +195,12 @@ check-targets-$(1)-$(2): $$(ECO_CHECK_$(1)_$(2))/flat/slow_func.results.txt
 check-spares-$(1)-$(2):
 	mkdir -p $$(ECO_CHECK_$(1)_$(2))/spares
 	$$(call need,$$(ECO_DIR_$(1)_$(2))/final.def $$(call check_part_lef,$(2)) $(BUILD)/bpu_top-$(2)/spares.txt $$(ECO_USED_$(1)_$(2)))
-	USED_SPARES=$$(ECO_USED_$(1)_$(2)) $$(call spare_run,$(1)-$(2),bpu_top,$$(ECO_DIR_$(1)_$(2))/final.def,$$(ECO_CHECK_$(1)_$(2))/spares/bpu_top)
+	LEVEL=bpu_top CHECK_NAME=$$(ECO_NAME_$(1)_$(2)) DEF_FILE=$$(abspath $$(ECO_DIR_$(1)_$(2)))/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_PLAN=$$(abspath $(BUILD)/bpu_top-$(2)/spares.txt) PART_LEF=$$(abspath $$(call check_part_lef,$(2))) \
+	  USED_SPARES=$$(ECO_USED_$(1)_$(2)) RESULTS_FILE=$$(abspath $$(ECO_CHECK_$(1)_$(2)))/spares/bpu_top.results.txt \
+	  REPORT_FILE=$$(abspath $$(ECO_CHECK_$(1)_$(2)))/spares/bpu_top.rpt \
+	  openroad -exit -no_init -no_splash scripts/check_spares.tcl > $$(ECO_CHECK_$(1)_$(2))/spares/bpu_top.log 2>&1 \
+	  || { tail -20 $$(ECO_CHECK_$(1)_$(2))/spares/bpu_top.log; exit 1; }
 	@$$(call check_verdict,$$(ECO_CHECK_$(1)_$(2))/spares/bpu_top.results.txt)
 
 # The partition and its floorplan are the release's, and [frozen] holds the
@@ -255,4 +260,45 @@ sim-faults-$(1)-$(2): $$(ECO_SIM_$(1)_$(2))/verilator/bench $$(ECO_SIM_$(1)_$(2)
 	  else echo "NOT CAUGHT ($(1)-$(2)): $$$$args, no \"$$$$message\" ($$$$log)"; failed=1; fi; \
 	done < $$(ECO_SIM_$(1)_$(2))/faults.txt; \
 	test $$$$failed = 0
+endef
+
+# The ECO's own checks seen to fail on bad inputs, planted in scratch copies
+# of the base revision's changed top: an unused spare's input off its tie,
+# a spare listed as used that the change left alone, the new flop moved four
+# sites, a slack floor above every pin's slack, and a routing violation on
+# a net routed anew.
+define eco_fault_rules
+.PHONY: check-faults-eco-$(1)
+check-faults-eco-$(1):
+	rm -rf $(FAULTS)/eco-$(1) && mkdir -p $(FAULTS)/eco-$(1)
+	$$(call need,$$(ECO_DIR_$(1)_base)/final.def $$(ECO_USED_$(1)_base) $$(ECO_CHECK_$(1)_base)/level/before_func.txt \
+	  $$(ECO_CHECK_$(1)_base)/level/after_func.txt $$(ECO_DIR_$(1)_base)/reports/eco.route_drc.rpt)
+	perl -pe 's/\( spare_strip_g00_AND2x2_0 A \) ?//' $$(ECO_DIR_$(1)_base)/final.def > $(FAULTS)/eco-$(1)/untied.def
+	FLOP=$$$$(awk 'NR > 1 && $$$$2 ~ /^SDFH/ { print $$$$1; exit }' $$(ECO_USED_$(1)_base)) \
+	  perl -pe 's/^(\s*- $$$$ENV{FLOP} \S+ \+ FIXED \( )(\d+)/$$$$1.($$$$2 + 216)/e' $$(ECO_DIR_$(1)_base)/final.def > $(FAULTS)/eco-$(1)/moved.def
+	(cat $$(ECO_USED_$(1)_base); echo "spare_strip_g00_NAND2x1_0 NAND2x1_ASAP7_75t_R 0.0") > $(FAULTS)/eco-$(1)/used.rpt
+	$(foreach fault,untied moved,! cmp -s $$(ECO_DIR_$(1)_base)/final.def $(FAULTS)/eco-$(1)/$(fault).def &&) true
+	$(foreach fault,untied moved used,\
+	  LEVEL=bpu_top CHECK_NAME=$$(ECO_NAME_$(1)_base) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF_FILE=$$(abspath $$(if $$(filter used,$(fault)),$$(ECO_DIR_$(1)_base)/final.def,$(FAULTS)/eco-$(1)/$(fault).def)) \
+	  SPARE_PLAN=$$(abspath $(BUILD)/bpu_top-base/spares.txt) PART_LEF=$$(abspath $$(call check_part_lef,base)) \
+	  USED_SPARES=$$(if $$(filter used,$(fault)),$$(abspath $(FAULTS)/eco-$(1)/used.rpt),$$(ECO_USED_$(1)_base)) \
+	  RESULTS_FILE=$$(abspath $(FAULTS)/eco-$(1)/$(fault).results.txt) REPORT_FILE=$$(abspath $(FAULTS)/eco-$(1)/$(fault).rpt) \
+	  openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(FAULTS)/eco-$(1)/$(fault).log 2>&1 \
+	  || { tail -20 $(FAULTS)/eco-$(1)/$(fault).log; exit 1; };)
+	python3 scripts/eco_slack.py --name $$(ECO_NAME_$(1)_base) --setup 100000 --hold $(ECO_HOLD_FLOOR_PS) \
+	  --pair level_func $$(ECO_CHECK_$(1)_base)/level/before_func.txt $$(ECO_CHECK_$(1)_base)/level/after_func.txt \
+	  --table $(FAULTS)/eco-$(1)/slack.rpt --results $(FAULTS)/eco-$(1)/slack.results.txt > /dev/null
+	(cat $$(ECO_DIR_$(1)_base)/reports/eco.route_drc.rpt; \
+	  printf 'violation type: Short\n\tsrcs: net:%s net:other\n\tbbox = (0 0) - (1 1) on Layer M2\n' $$$$(head -1 $$(ECO_DIR_$(1)_base)/eco.changed_nets.txt)) \
+	  > $(FAULTS)/eco-$(1)/route_drc.rpt
+	cd $$(ECO_DIR_$(1)_base) && ! python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
+	  eco.changed_nets.txt eco.branch_nets.txt $$(abspath $(FAULTS)/eco-$(1)/route_drc.rpt) $$(abspath $(FAULTS)/eco-$(1)/splice.def) \
+	  > $$(abspath $(FAULTS)/eco-$(1)/splice.log) 2>&1
+	@grep -q "routing violations on nets routed anew" $(FAULTS)/eco-$(1)/splice.log && echo "fails as it must: splice on a routing violation" \
+	  || { echo "NOT CAUGHT: splice on a routing violation ($(FAULTS)/eco-$(1)/splice.log)"; exit 1; }; \
+	 $$(call expect_fail,$(FAULTS)/eco-$(1)/untied.results.txt,$$(ECO_NAME_$(1)_base).spare_ties); \
+	 $$(call expect_fail,$(FAULTS)/eco-$(1)/moved.results.txt,$$(ECO_NAME_$(1)_base).spare_plan); \
+	 $$(call expect_fail,$(FAULTS)/eco-$(1)/used.results.txt,$$(ECO_NAME_$(1)_base).spare_used); \
+	 $$(call expect_fail,$(FAULTS)/eco-$(1)/slack.results.txt,$$(ECO_NAME_$(1)_base).eco_slack_level_func)
 endef
