@@ -186,9 +186,11 @@ $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_check_ru
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(eco)-$(revision),bpu_top,$(BUILD)/bpu_top-$(eco)-$(revision)/final,$(TOP_SDC),$(VIEWS_DIR)/$(revision)/bpu_part/bpu_part_%.lib))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_view_rules,$(eco),$(revision)))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_sim_rules,$(eco),$(revision)))))
+$(foreach eco,$(ECOS),$(eval $(call eco_fault_rules,$(eco))))
 
-.PHONY: eco-sources sim-faults-eco
+.PHONY: eco-sources sim-faults-eco check-faults-eco
 eco-sources: $(addprefix eco-sources-,$(ECOS))
+check-faults-eco: $(addprefix check-faults-eco-,$(ECOS))
 sim-faults-eco: $(foreach eco,$(ECOS),$(addprefix sim-faults-$(eco)-,$(REVISIONS)))
 
 .PHONY: designs

@@ -55,10 +55,12 @@ flows left in ``build/`` and rebuilds nothing.
        loads, their share and their reach
 
 REV is ``base`` or ``final``. ``checks-REV`` runs all seven and goes on past
-a failure. ``check-faults`` plants a fault for each check in scratch copies
-under ``build/work/checks/faults`` and passes only when every check fails on
-its fault with the item that the fault broke. The command lines are in
-``tools/checks.mk``.
+a failure. A change in metal on the released top has checks of its own, in
+section Changes in metal. ``check-faults`` plants a fault for each check in
+scratch copies under ``build/work/checks/faults`` and passes only when every
+check fails on its fault with the item that the fault broke, and
+``check-faults-eco`` does the same for the checks of the changes in metal.
+The command lines are in ``tools/checks.mk`` and ``tools/eco.mk``.
 
 Sources and results
 -------------------
@@ -328,6 +330,60 @@ The scan shift and floorplan checks count every scan flop on a chain but the
 spare flops, which stay off the chains; this check holds their scan pins
 tied.
 
+Changes in metal
+----------------
+
+A change in metal such as release 1.3's ``alloc_disable`` changes the top
+alone, so its checks take the changed top (``build/bpu_top-ECO-REV``) with
+the released partitions. ``checks-ECO-REV`` runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - judges
+   * - ``check-flat-ECO-REV``
+     - flat timing, as ``check-flat-REV``
+   * - ``check-slack-ECO-REV``
+     - the slack through every pin that the change joins or loads, at the
+       level and flat, in both modes, before and after
+   * - ``check-scan-ECO-REV``
+     - every chain of the changed top, the new flop on the ``clk`` chain
+   * - ``check-xprop-ECO-REV``
+     - the four-state start of the patched RTL
+   * - ``check-targets-ECO-REV``
+     - the targets of the changed top, with the released partition's
+       figures
+   * - ``check-spares-ECO-REV``
+     - the spare report, with the spares that the change wired
+   * - ``check-floorplan-REV``
+     - the released partition's floorplan, which the change leaves alone
+
+The ECO's first step writes the pins that the change joins or loads
+(``eco.pins.txt``): the inputs that gain a driver, every load of a net that
+the change joins, the scan neighbours' pins and the used spares' own pins.
+The slack check reads the worst setup and hold slack through each pin, at
+the level on the sign-off command's parasitics (``eco/NAME/slack.tcl`` on the
+released and the changed top), and flat (``scripts/flat_timing.tcl`` with
+``PIN_LIST``, setup at the slow corner and hold at the fast). The table goes
+into ``build/work/checks/ECO-REV/slack.rpt``, and ``scripts/eco_slack.py``
+fails a mode and level where a pin ends below 10 ps of setup or 12 ps of
+hold, the top's hold margin, unless it had less before the change and has
+no less after it.
+
+For the spare report, the ECO's list of used spares (``eco.spares.rpt``)
+is given in ``USED_SPARES``. Those spares leave the ties and loads items,
+and a seventh item, ``spare_used``, holds that each of them is a spare of
+the level and drives logic. The reach of each kind is measured to the
+spares that are left. The scan trace takes the used spare flops as scan
+flops.
+
+The ECO stage stops on its own where the change cannot be made in metal as
+planned: a load of ``writing`` that reaches the allocation flops and other
+registers in a way that cannot be gated apart, a net with wires above M4
+whose trim would cut above M4 or keep metal on a pin that it lost, and a
+routing violation that names a net routed anew.
+
 How each check fails
 --------------------
 
@@ -382,3 +438,19 @@ How each check fails
    * - spare report
      - one spare NOR2x1 moved four sites east
      - ``spare_plan``
+   * - changed top's spare report
+     - one unused spare AND2x2 input of the changed base top taken off its
+       tie net
+     - ``spare_ties``
+   * - changed top's spare report
+     - the new flop moved four sites east
+     - ``spare_plan``
+   * - changed top's spare report
+     - an unused spare NAND2x1 added to the list of used spares
+     - ``spare_used``
+   * - changed top's slack
+     - a setup floor of 100,000 ps
+     - ``eco_slack_level_func``
+   * - ECO routing
+     - a short planted in the routing report on a net routed anew
+     - the splice stops

@@ -8,7 +8,11 @@ fix that the specification now carries and the test or run that covers it.
 Findings R12 to R15 came up later, while the specification and the RTL were
 written, and were checked the same way. Findings R16 to R20 come from a
 second review of the plan; each case was then run as a directed test on the
-design as it stood, and the last column says what the run showed.
+design as it stood, and the last column says what the run showed. Findings
+E1 to E4 come from the review of the plan for release 1.3, the allocation
+disable made in metal, and E5 to E8 from a review of its specification,
+RTL patch and ECO by a reviewer who had no part in them, and from the
+author of its tests.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +339,87 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        moves the utilization estimates by under 0.02 points.
      - The targets check's utilization on the routed partitions (51.13%
        and 55.05% in run 014).
+   * - E1
+     - The frozen check's ``layers`` named the layers that the change routes
+       on (M1, M2). The check then compares their wires with the start and
+       fails on every rewired net, while M3 to M7 are not held at all and
+       the router moves neighbouring nets and clock trunks there.
+     - serious
+     - ``layers`` names the layers that the change must leave as they were:
+       M5, M6, M7, V4, V5 and V6. Only the changed nets are routed, on M2 to
+       M4, every other net held as a fixed shape.
+     - ``[frozen]`` with ``base_layers``, pins, pin order, outline and those
+       layers passes on both changed tops (run 019). A first trial that
+       routed every changed net anew failed it on M5, M6, V4 and V5.
+   * - E2
+     - The RTL was changed in place, so ``make signoff`` on release 1.3
+       could not rebuild release 1.2's top, which the frozen check starts
+       from.
+     - serious
+     - RTL, testbench and flow scripts stay at release 1.2. The RTL and
+       test changes are patches in ``eco/alloc_disable``, applied to a copy,
+       and each revision's ECO has its own configuration, which starts from
+       the top that the same ``make signoff`` rebuilds.
+     - ``make signoff`` from an empty build folder gives the four release
+       1.2 verdicts and the two ECO verdicts (run 019); ``signoff lock``
+       holds ``rtl/`` and ``tb/``.
+   * - E3
+     - Slack was read only on the allocation and CTRL paths. A scan
+       neighbour's output gains wire to the new flop's scan input, and with
+       nothing resized a path from that flop could end below zero.
+     - minor
+     - Before any spare is chosen, the ECO reads the slack through every pin
+       that the change joins or loads, scan neighbours and scan enable
+       included, and the record lists each one before and after.
+     - The ECO's slack record at the level and flat, in both modes, with
+       its floor of 10 ps of setup and 12 ps of hold (run 019), and its
+       fault with the floor raised.
+   * - E4
+     - A spare group at the east edge has a ``cfg_clk`` chain flop as its
+       nearest neighbour. Joined there, the chain would cross between the
+       two shift clocks with no lockup latch, which metal cannot add.
+     - minor
+     - The new flop joins the ``clk`` chain behind the nearest flop whose
+       clock comes from ``clk`` (``u_config.age_period[6]`` in the base
+       revision, ``u_config.g_counter[3].u_counter.count[3]`` in the final).
+     - The scan shift check through every chain of both changed tops, and
+       hold on both new shift paths at the fast corner (run 019).
+   * - E5
+     - The scan chain trace stops on the new flop, a spare on a chain, and
+       chain 8 grows from 2,285 to 2,286 flops and one more inversion, so
+       patterns made from release 1.2's chain table fail on that chain.
+     - serious
+     - The trace takes the spares that the change wired as scan flops. The
+       integration notes give release 1.3's chain lengths.
+     - The scan shift check on both changed tops (run 019).
+   * - E6
+     - In the final revision, ``writing`` (net ``_04316_``) loses seven
+       allocation pins and has wires on M5. Routed anew on M2 to M4, it
+       would lose its M5 and V4 shapes and fail the frozen check.
+     - serious
+     - A net with wires above M4 keeps them. The pieces that served only
+       the pins it lost are trimmed back to the last branch point, its new
+       pins get a branch from its own wire, and the ECO stops where a trim
+       would cut above M4.
+     - The frozen check on the final revision's changed top (run 019); the
+       trim takes 18 of the net's 80 pieces off.
+   * - E7
+     - The claim that older software keeps its behaviour assumed that it
+       writes ``CTRL`` bit 3 as 0, which no rule asked. Release 1.2's own
+       testbench writes 0xFFFFFFFB, which on release 1.3 stops allocation.
+     - minor
+     - The register map asks that unused bits are written as 0, and the
+       specification makes the claim only for software that does.
+     - ``+test=registers`` on the changed top expects ``CTRL`` to read 0xB
+       after that write.
+   * - E8
+     - The interface gave no cycle at which the core performs a register
+       access, so a test could place a CTRL write only within two cycles,
+       and gating the bit one stage early looked like a synchroniser that
+       took an edge more.
+     - minor
+     - The interface gives the cycle W as e+2, or e+3 when ``cfg_req``
+       rises within the setup window of edge e.
+     - ``+test=alloc_flight +exact_sync``, which fails on the bit gated one
+       stage early, where the run without ``+exact_sync`` cannot tell.
+
