@@ -609,13 +609,16 @@ proc or_input { iterm top_level } {
   }
 }
 
-# each used spare, its new function's pins and its distance to the logic it joins
+# Each used spare, its pins, and its distance to the logic that it joins:
+# for each of its nets the nearest other cell (join), and the farthest (span)
 proc write_spare_use { file_name insts } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set file [open $file_name w]
-  puts $file [format "%-32s %-22s %8s  %s" spare cell reach_um pins]
+  puts $file [format "%-32s %-22s %8s %8s  %s" spare cell join_um span_um pins]
   foreach inst $insts {
     set center [inst_center $inst]
-    set far 0
+    set join 0
+    set span 0
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -623,19 +626,25 @@ proc write_spare_use { file_name insts } {
         continue
       }
       lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+      set nearest ""
       foreach other [$net getITerms] {
         if { [$other getInst] eq $inst || [string match spare_* [[$other getInst] getName]] } {
           continue
         }
         set d [distance [inst_center [$other getInst]] $center]
-        if { $d > $far } {
-          set far $d
+        if { $nearest eq "" || $d < $nearest } {
+          set nearest $d
+        }
+        if { $d > $span } {
+          set span $d
         }
       }
+      if { $nearest ne "" && $nearest > $join } {
+        set join $nearest
+      }
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    puts $file [format "%-32s %-22s %8.1f  %s" [$inst getName] [[$inst getMaster] getName] \
-      [expr { double($far) / $dbu }] [join $pins { }]]
+    puts $file [format "%-32s %-22s %8.1f %8.1f  %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr { double($join) / $dbu }] [expr { double($span) / $dbu }] [join $pins { }]]
   }
   close $file
 }
