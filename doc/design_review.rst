@@ -401,8 +401,8 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        the pins it lost are trimmed back to the last branch point, its new
        pins get a branch from its own wire, and the ECO stops where a trim
        would cut above M4.
-     - The frozen check on the final revision's changed top (run 019); the
-       trim takes 18 of the net's 80 pieces off.
+     - The frozen and routing checks on the final revision's changed top
+       (run 019); the trim takes 25 of the net's 80 pieces off.
    * - E7
      - The claim that older software keeps its behaviour assumed that it
        writes ``CTRL`` bit 3 as 0, which no rule asked. Release 1.2's own

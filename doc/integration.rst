@@ -10,9 +10,13 @@ does is in the Erice-BPU interface specification, and the budgets below are
 derived in the Erice-BPU timing constraints.
 
 Measured figures name the run that made them. The layouts are those of run
-017, which built every level of both revisions from an empty build folder
+019, which built every level of both revisions from an empty build folder
 and signed them off (``make signoff``), in the outline of release 1.1 with
-the spare cells of release 1.2. Figures that rest on the register
+the spare cells of release 1.2: the released tops and partitions of release
+1.2, exactly as run 017 had built them, and the tops of release 1.3, which
+add ``CTRL`` bit 3 (``alloc_disable``) to them by a change in metal (section
+Release 1.3). Unless a section says otherwise, a figure holds for the tops
+of both releases. Figures that rest on the register
 files' typical-only views (power, IR drop and paths through the register
 files) are estimates.
 
@@ -463,3 +467,87 @@ change wires stay where they are, so ``base_layers`` passes only if no cell
 was added, moved, resized or removed. The final revision's configurations
 today hold its pins and outline to the base revision's routed layout in the
 same way.
+
+Release 1.3
+-----------
+
+Release 1.3 adds one register bit, ``CTRL`` bit 3, ``alloc_disable`` (read
+and write, reset 0), which stops the allocation of new entries while it is
+set (the Erice-BPU interface specification, section Register port, and the
+Erice-BPU specification, section Update). Software must write unused
+register bits as 0: a write of 0xFFFFFFFB to ``CTRL`` sets the bit on
+release 1.3. The ports, pins, outline, supply grid, timing budgets and
+partitions are release 1.2's, and so are the partition's views.
+
+The change is made in metal on the top of each revision, on release 1.2's
+routed and filled top as ``make`` rebuilds it. No cell is added, moved,
+resized or removed: ten spare cells of the strip are wired, and their
+unused inputs stay on their group's tie nets. Only the nets that the change
+touches are routed, on M2 to M4. A net with wires above M4 keeps them:
+where it gains a pin, a branch runs from its own wire, and where it loses
+one, the pieces that served only that pin are taken off. The base layers
+and every shape from M5 up are release 1.2's, which the sign-off command's
+frozen check holds (run 019).
+
+.. list-table:: Masks, release 1.2 to 1.3
+   :header-rows: 1
+
+   * - layers
+     - release 1.3
+   * - base layers (wells, active, gate, contacts and the cells' own M1)
+     - unchanged
+   * - M1 (the new vias' landing pads on the cells' pins), V1, M2, V2, M3,
+       V3, M4
+     - changed
+   * - V4, M5, V5, M6, V6, M7
+     - unchanged
+
+.. list-table:: Spares used, run 019
+   :header-rows: 1
+
+   * - function
+     - base
+     - final
+   * - the bit (SDFHx1, on the ``clk`` tree and the top's ``clk`` chain)
+     - ``spare_strip_g21_SDFHx1_0``
+     - ``spare_strip_g21_SDFHx1_0``
+   * - next state: the bit, the word 0 decode, the load enable, the hold
+       term, the multiplexer and the reset (INVx1, INVx1, AND2x2, NOR2x1,
+       AO21x1, AND2x2)
+     - group 21
+     - group 21
+   * - read-back of bit 3 (AO22x1, one input pair tied high)
+     - group 21
+     - group 21
+   * - allocation gating
+     - OR2x2 and AND2x2 of group 19
+     - two AND2x2 of group 19
+
+Groups 19 and 21 stand in the strip's east half. The gating gates stand
+beside the update logic whose allocation pins they take over, and the bit
+reaches them over about 52 um of M2 to M4 wire from group 21; it changes
+only on a register write. Of the top's 396 spare cells, 386 are left, all
+still tied and open, and every cell of the top stays within 45.3 um of a
+spare of each kind; the partitions' 221 spare cells each are untouched.
+The spare report lists both (``check-spares-alloc_disable-REV``).
+
+The new flop joins the top's ``clk`` chain (``scan_in[8]``) behind
+``u_config.age_period[6]`` in the base revision and behind
+``u_config.g_counter[3].u_counter.count[3]`` in the final. That chain holds
+2,286 flops in release 1.3, one more than in release 1.2, and a bit leaves
+it inverted once more than there. The other chains are release 1.2's.
+
+To rebuild the changed tops, check out release 1.3's commit, point
+``build/`` at an empty folder and run ``make signoff``: it rebuilds release
+1.2's layouts exactly, makes the change on each top and signs off all six
+configurations. ``make eco-alloc_disable-REV`` makes the change alone once
+``make layouts-REV`` has built a revision. The results stand in
+``build/bpu_top-alloc_disable-REV/`` (``final.odb``, ``final.def``,
+``final.v``, ``final.spef``, ``final.gds``), with the spare list
+(``reports/eco.spares.rpt``), the nets routed and branched
+(``eco.changed_nets.txt``, ``eco.branch_nets.txt``) and the pins that the
+change joins or loads (``eco.pins.txt``). ``views-alloc_disable-REV``
+writes the changed top's views under
+``build/views/alloc_disable-REV/bpu_top/``, with unchanged pins; the
+partition's views are release 1.2's, under ``build/views/REV/bpu_part/``.
+

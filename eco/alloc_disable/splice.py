@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Put the changed nets' wiring from the scratch routing into the connected DEF."""
+import re
 import sys
 
 
@@ -33,19 +34,37 @@ def via_names(text):
 
 
 def main():
-    connected_path, scratch_path, changed_path, branch_path, drc_path, out_path = sys.argv[1:7]
+    connected_path, scratch_path, changed_path, branch_path, trim_path, drc_path, out_path = sys.argv[1:8]
     connected = open(connected_path).read()
     scratch = open(scratch_path).read()
     changed = open(changed_path).read().split()
     branches = [line.split()[0] for line in open(branch_path) if line.strip()]
 
-    # The scratch session's violations name the held wires too, where their
-    # special copies meet pins that the session left off them. A violation
-    # on a net routed anew is real.
-    violations = open(drc_path).read().split("violation type:")
-    on_new = [v for v in violations[1:] if any(f"net:{name}\n" in v or f"net:{name} " in v for name in changed)]
-    if on_new:
-        sys.exit(f"splice: {len(on_new)} routing violations on nets routed anew, first:{on_new[0].rstrip()}")
+    # The scratch session's violations name the held wires of a branched or
+    # trimmed net too, where their special copies meet pins that the session
+    # left off the net: a short with one of those pins, or a via's landing
+    # pad that reads as too small without its pin. A trimmed net's pads count
+    # so on M1 only, since a trim can leave a real stub above it. Any other
+    # violation of such a net, and any violation of a net routed anew, is
+    # real.
+    trims = [line.split()[0] for line in open(trim_path) if line.strip()]
+    kept_wires = branches + trims
+    real = []
+    for violation in open(drc_path).read().split("violation type:")[1:]:
+        kind = violation.split("\n")[0].strip()
+        sources = re.search(r"srcs:(.*)", violation).group(1).split()
+        nets = [source[4:] for source in sources if source.startswith("net:")]
+        layer = re.search(r"on Layer (\S+)", violation).group(1)
+        if any(net in changed for net in nets):
+            real.append(violation)
+        elif any(net in kept_wires for net in nets):
+            pin_short = kind == "Short" and len(nets) == 1 and len(sources) == 2
+            pad = kind == "Min Area" and len(nets) == 1 and (layer == "M1" or nets[0] not in trims)
+            if not (pin_short or pad):
+                real.append(violation)
+    if real:
+        sys.exit(f"splice: {len(real)} routing violations on nets routed anew, branched or trimmed, "
+                 f"first: {real[0].strip()}")
 
     start, end = sections(scratch, "NETS")
     routed = net_entries(scratch[start:end])

@@ -46,11 +46,13 @@ def net_entries(body):
 
 
 class Piece:
-    """One routing statement: its text and the boxes of metal it holds."""
+    """One routing statement: its text, the boxes of metal it holds, and its
+    kind: a wire, a via, or a patch (a rectangle that only adds area)."""
 
-    def __init__(self, text, boxes):
+    def __init__(self, text, boxes, kind):
         self.text = text
         self.boxes = boxes
+        self.kind = kind
 
 
 def parse_piece(text, half, upper):
@@ -89,10 +91,13 @@ def parse_piece(text, half, upper):
     if len(points) == 1 and not boxes:
         x, y = points[0]
         boxes.append((layer, x - half[layer], y - half[layer], x + half[layer], y + half[layer]))
+    kind = "via" if any(re.fullmatch(r"VIA\d+\w*", token) for token in tokens) else "wire"
+    if "RECT" in tokens and len(points) == 1:
+        kind = "patch"
     for (x1, y1), (x2, y2) in zip(points, points[1:]):
         w = half[layer]
         boxes.append((layer, min(x1, x2) - w, min(y1, y2) - w, max(x1, x2) + w, max(y1, y2) + w))
-    return Piece(text, boxes)
+    return Piece(text, boxes, kind)
 
 
 def touch(a, b):
@@ -159,29 +164,40 @@ def main():
         if not (kept | dropped) <= every:
             sys.exit(f"trim: net {name} is not one piece of metal as read here; nothing trimmed")
 
-        # Take off loose ends that reach no kept pin. A piece on a lost pin
-        # that the rest still joins through (a via where the wire passes on)
-        # goes too, when the kept pins stay joined without it.
+        # Take off what served only the lost pins, working out from them: a
+        # piece on a lost pin, a wire or via left with one neighbour (patches
+        # aside), a via left with nothing on one of its layers, and a patch
+        # left on nothing. Every removal keeps the kept pins joined.
+        def solid(i):
+            return {j for j in neighbours[i] & alive if pieces[j].kind != "patch"}
+
+        def loose(i):
+            piece = pieces[i]
+            if i in dropped:
+                return True
+            if piece.kind == "patch":
+                return not solid(i)
+            if len(solid(i)) <= 1:
+                return True
+            if piece.kind == "via":
+                for layer in {box[0] for box in piece.boxes}:
+                    mine = [box for box in piece.boxes if box[0] == layer]
+                    if not any(touch(a, b) for j in solid(i) for a in mine for b in pieces[j].boxes):
+                        return True
+            return False
+
         removed = set()
-        changed = True
-        while changed:
-            changed = False
-            for i in sorted(alive):
-                if i in kept:
-                    continue
-                if len(neighbours[i] & alive) <= 1:
-                    alive.discard(i)
-                    removed.add(i)
-                    changed = True
-            if changed:
+        work = sorted(dropped - kept)
+        while work:
+            i = work.pop()
+            if i not in alive or i in kept or not loose(i):
                 continue
-            for i in sorted(alive & dropped - kept):
-                rest = alive - {i}
-                if component(next(iter(kept)), neighbours, rest) >= kept:
-                    alive.discard(i)
-                    removed.add(i)
-                    changed = True
-                    break
+            rest = alive - {i}
+            if not component(next(iter(kept)), neighbours, rest) >= kept:
+                continue
+            alive.discard(i)
+            removed.add(i)
+            work.extend(sorted(neighbours[i] & alive))
         if not component(next(iter(kept)), neighbours, alive) >= kept:
             sys.exit(f"trim: net {name} would come apart")
         for i in removed:
