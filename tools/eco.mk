@@ -69,7 +69,7 @@ $$(ECO_DIR_$(1)_$(2))/final.odb: $$(ECO_RELEASED_$(1)_$(2))/final.odb $$(ECO_DIR
 	  || { cat $$(ECO_DIR_$(1)_$(2))/logs/eco_trim.log; exit 1; }
 	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_route,eco/$(1)/route.tcl,$$(ECO_DIR_$(1)_$(2))/eco.routed_scratch.def,,eco/$(1)/route.tcl,$$(ECO_ENV_$(1)_$(2)))
 	cd $$(ECO_DIR_$(1)_$(2)) && python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
-	  eco.changed_nets.txt eco.branch_nets.txt reports/eco.route_drc.rpt final.def > logs/eco_splice.log 2>&1 \
+	  eco.changed_nets.txt eco.branch_nets.txt eco.trim_nets.txt reports/eco.route_drc.rpt final.def > logs/eco_splice.log 2>&1 \
 	  || { cat logs/eco_splice.log; exit 1; }
 	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_finish,eco/$(1)/finish.tcl,$$(ECO_DIR_$(1)_$(2))/final.odb,,eco/$(1)/finish.tcl,$$(ECO_ENV_$(1)_$(2)))
 	test -s $$(ECO_DIR_$(1)_$(2))/final.v && test -s $$(ECO_DIR_$(1)_$(2))/final.spef
@@ -96,7 +96,17 @@ $$(ECO_DIR_$(1)_$(2))/final.png: $$(ECO_DIR_$(1)_$(2))/final.odb $$(call hashed,
 	  || { tail -20 $$(@:.png=.image.log); exit 1; }
 	test -s $$@
 
-.PHONY: eco-$(1)-$(2) eco-synth-$(1)-$(2)
+# the change itself, in the strip around the used spares
+$$(ECO_DIR_$(1)_$(2))/eco.png: $$(ECO_DIR_$(1)_$(2))/final.odb $$(call hashed,eco/$(1)/image.tcl)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$(ECO_DIR_$(1)_$(2))/final.def IMAGE_FILE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PART_LEF=$(BUILD)/bpu_part-$(2)/abstract/bpu_part.lef USED_SPARES=$$(ECO_DIR_$(1)_$(2))/reports/eco.spares.rpt \
+	  CHANGED_NETS=$$(ECO_DIR_$(1)_$(2))/eco.changed_nets.txt BRANCH_NETS=$$(ECO_DIR_$(1)_$(2))/eco.branch_nets.txt \
+	  IMAGE_RESOLUTION=0.03 openroad -exit -no_init -no_splash eco/$(1)/image.tcl > $$(@:.png=.image.log) 2>&1 \
+	  || { tail -20 $$(@:.png=.image.log); exit 1; }
+	test -s $$@
+
+.PHONY: eco-$(1)-$(2) eco-synth-$(1)-$(2) eco-images-$(1)-$(2)
+eco-images-$(1)-$(2): $$(ECO_DIR_$(1)_$(2))/final.png $$(ECO_DIR_$(1)_$(2))/eco.png
 eco-synth-$(1)-$(2): $$(ECO_DIR_$(1)_$(2))/synth/results/1_2_yosys.v
 eco-$(1)-$(2): $$(ECO_DIR_$(1)_$(2))/final.gds $$(ECO_DIR_$(1)_$(2))/synth/results/1_2_yosys.v
 endef
@@ -293,9 +303,10 @@ check-faults-eco-$(1):
 	  printf 'violation type: Short\n\tsrcs: net:%s net:other\n\tbbox = (0 0) - (1 1) on Layer M2\n' $$$$(head -1 $$(ECO_DIR_$(1)_base)/eco.changed_nets.txt)) \
 	  > $(FAULTS)/eco-$(1)/route_drc.rpt
 	cd $$(ECO_DIR_$(1)_base) && ! python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
-	  eco.changed_nets.txt eco.branch_nets.txt $$(abspath $(FAULTS)/eco-$(1)/route_drc.rpt) $$(abspath $(FAULTS)/eco-$(1)/splice.def) \
+	  eco.changed_nets.txt eco.branch_nets.txt eco.trim_nets.txt $$(abspath $(FAULTS)/eco-$(1)/route_drc.rpt) \
+	  $$(abspath $(FAULTS)/eco-$(1)/splice.def) \
 	  > $$(abspath $(FAULTS)/eco-$(1)/splice.log) 2>&1
-	@grep -q "routing violations on nets routed anew" $(FAULTS)/eco-$(1)/splice.log && echo "fails as it must: splice on a routing violation" \
+	@grep -q "routing violations on nets routed anew, branched or trimmed" $(FAULTS)/eco-$(1)/splice.log && echo "fails as it must: splice on a routing violation" \
 	  || { echo "NOT CAUGHT: splice on a routing violation ($(FAULTS)/eco-$(1)/splice.log)"; exit 1; }; \
 	 $$(call expect_fail,$(FAULTS)/eco-$(1)/untied.results.txt,$$(ECO_NAME_$(1)_base).spare_ties); \
 	 $$(call expect_fail,$(FAULTS)/eco-$(1)/moved.results.txt,$$(ECO_NAME_$(1)_base).spare_plan); \
