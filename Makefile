@@ -129,6 +129,13 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: layouts-%
 	$(SIGNOFF) run signoff/bpu_top.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks-$* CHECK_THREADS=7 || status=1; \
 	$(MAKE) --no-print-directory views-$* views-readback-$* || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-$* || status=1; \
+	exit $$status
+
+# each change in metal on a revision's top, on its layouts as they stand
+.PHONY: $(addprefix signoff-eco-,$(REVISIONS))
+$(addprefix signoff-eco-,$(REVISIONS)): signoff-eco-%: $(foreach eco,$(ECOS),eco-$(eco)-%)
+	@status=0; \
 	for eco in $(ECOS); do \
 	  $(SIGNOFF) run signoff/bpu_top-$$eco.toml -D variant=$* -j $(SIGNOFF_CORES) --record || status=1; \
 	  $(MAKE) --no-print-directory checks-$$eco-$* CHECK_THREADS=7 || status=1; \
@@ -203,7 +210,7 @@ help:
 	@echo "top: top-synth-REV"
 	@echo "back end: part-cts-REV part-route-REV part-gds-REV top-cts-REV top-route-REV top-gds-REV"
 	@echo "own checks: check-flat-REV check-scan-REV check-xprop-REV check-targets-REV check-ir-REV checks-REV check-faults"
-	@echo "sign-off: signoff signoff-REV layouts-REV"
+	@echo "sign-off: signoff signoff-REV signoff-eco-REV layouts-REV"
 	@echo "hand-off: views-REV views-readback-REV doc-ports"
 	@echo "checks: ci ci-function ci-flow ci-equivalence ci-floorplan ci-early"
 	@echo "changes in metal: eco-sources eco-ECO-REV checks-ECO-REV views-ECO-REV views-readback-ECO-REV sim-faults-eco"

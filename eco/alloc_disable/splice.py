@@ -26,6 +26,118 @@ def net_entries(body):
     return entries
 
 
+VIA = re.compile(r"VIA(\d)(\d)\w*")
+
+
+def parse_path(text):
+    """One routing statement as (layer, points, via, rect)."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    layer = tokens[0]
+    points = []
+    via = None
+    rect = None
+    index = 1
+    while index < len(tokens):
+        if tokens[index] == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            last = points[-1] if points else (None, None)
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            index = end + 1
+        elif tokens[index] == "RECT":
+            end = tokens.index(")", index)
+            rect = " ".join(tokens[index:end + 1])
+            index = end + 1
+        elif VIA.fullmatch(tokens[index]):
+            via = tokens[index]
+            index += 1
+        else:
+            sys.exit(f"splice: unparsed routing word {tokens[index]} in: {text.strip()}")
+    return layer, points, via, rect
+
+
+def via_other(layer, via):
+    low, high = VIA.fullmatch(via).groups()
+    return f"M{high}" if layer == f"M{low}" else f"M{low}"
+
+
+def path_points(layer, points, via):
+    found = {(layer, x, y) for x, y in points}
+    if via:
+        found.add((via_other(layer, via), *points[-1]))
+    return found
+
+
+def format_path(layer, points, via, rect):
+    words = [layer] + [f"( {x} {y} )" for x, y in points]
+    if rect:
+        words.append(rect)
+    if via:
+        words.append(via)
+    return " ".join(words)
+
+
+def on_segment(point, start, end):
+    x, y = point
+    (x1, y1), (x2, y2) = start, end
+    if x1 == x2 == x:
+        return min(y1, y2) < y < max(y1, y2)
+    if y1 == y2 == y:
+        return min(x1, x2) < x < max(x1, x2)
+    return False
+
+
+def join_branch(old_routing, new_routing):
+    """The branch's statements, each one starting on a point that the net's
+    wiring already has, so that a reader joins the branch to it: segments
+    turned to start at their known end, vias written from their known
+    layer, in an order that reaches every statement. Where the branch meets
+    an old segment between its ends, that segment is split there, which
+    leaves its metal as it was. Returns the old and the new statements."""
+    old = [parse_path(text) for text in old_routing]
+    known = set()
+    for layer, points, via, rect in old:
+        known |= path_points(layer, points, via)
+
+    def split_at(layer, point):
+        for index, (old_layer, points, via, rect) in enumerate(old):
+            if old_layer != layer or rect or len(points) != 2 or not on_segment(point, *points):
+                continue
+            old[index:index + 1] = [(layer, [points[0], point], None, None), (layer, [point, points[1]], via, None)]
+            known.add((layer, *point))
+            return True
+        return False
+
+    pending = [parse_path(text) for text in new_routing]
+    ordered = []
+    while pending:
+        chosen = None
+        for attempt in ("known", "split"):
+            for index, (layer, points, via, rect) in enumerate(pending):
+                ends = [(layer, points[0], False)]
+                if via and not rect and len(points) == 1:
+                    ends.append((via_other(layer, via), points[0], False))
+                if not via and not rect and len(points) == 2:
+                    ends.append((layer, points[-1], True))
+                for end_layer, point, turned in ends:
+                    if (end_layer, *point) in known or (attempt == "split" and split_at(end_layer, point)):
+                        chosen = (index, end_layer, points[::-1] if turned else points, via, rect)
+                        break
+                if chosen:
+                    break
+            if chosen:
+                break
+        if not chosen:
+            sys.exit(f"splice: a branch statement joins nothing that the net has: {format_path(*pending[0])}")
+        index, layer, points, via, rect = chosen
+        pending.pop(index)
+        known |= path_points(layer, points, via)
+        ordered.append(format_path(layer, points, via, rect))
+    return [format_path(*statement) for statement in old], ordered
+
+
 def via_names(text):
     if "\nVIAS " not in text:
         return {}
@@ -86,8 +198,10 @@ def main():
         entry = entries[name].rstrip()
         if not entry.endswith(";") or "+ ROUTED" not in entry:
             sys.exit(f"splice: net {name} has no wiring to branch from")
-        branch = routed[name][routed[name].index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";").rstrip()
-        merged = entry[:-1].rstrip() + "\n      NEW" + branch + " ;\n"
+        branch = routed[name][routed[name].index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
+        wiring = entry[entry.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
+        old_wiring, joined = join_branch(wiring.split("\n      NEW "), branch.split("\n      NEW "))
+        merged = (entry[:entry.index("+ ROUTED")] + "+ ROUTED " + "\n      NEW ".join(old_wiring + joined) + " ;\n")
         body = body.replace(entries[name], merged, 1)
 
     # vias that the router made
