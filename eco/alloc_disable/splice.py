@@ -89,6 +89,9 @@ def on_segment(point, start, end):
     return False
 
 
+half = {}
+
+
 def join_branch(old_routing, new_routing):
     """The branch's statements, each one starting on a point that the net's
     wiring already has, so that a reader joins the branch to it: segments
@@ -110,6 +113,23 @@ def join_branch(old_routing, new_routing):
             return True
         return False
 
+    # A segment's end whose metal meets an old segment's, off its centre line
+    # or past its end, moves onto that line: the metal that this adds lies
+    # inside the two segments' own.
+    def landing(layer, point):
+        x, y = point
+        for old_layer, points, via, rect in old:
+            if old_layer != layer or rect or len(points) != 2:
+                continue
+            (x1, y1), (x2, y2) = points
+            w = 2 * half[layer]
+            if not (min(x1, x2) - w <= x <= max(x1, x2) + w and min(y1, y2) - w <= y <= max(y1, y2) + w):
+                continue
+            target = (min(max(x, min(x1, x2)), max(x1, x2)), min(max(y, min(y1, y2)), max(y1, y2)))
+            if (layer, *target) in known or split_at(layer, target):
+                return target
+        return None
+
     pending = [parse_path(text) for text in new_routing]
     ordered = []
     while pending:
@@ -125,6 +145,13 @@ def join_branch(old_routing, new_routing):
                     if (end_layer, *point) in known or (attempt == "split" and split_at(end_layer, point)):
                         chosen = (index, end_layer, points[::-1] if turned else points, via, rect)
                         break
+                    if attempt == "split" and not via and not rect and len(points) == 2:
+                        target = landing(end_layer, point)
+                        if target:
+                            moved = points[::-1] if turned else list(points)
+                            moved[0] = target
+                            chosen = (index, end_layer, moved, via, rect)
+                            break
                 if chosen:
                     break
             if chosen:
@@ -146,8 +173,21 @@ def via_names(text):
 
 
 def main():
-    connected_path, scratch_path, changed_path, branch_path, trim_path, drc_path, out_path = sys.argv[1:8]
+    connected_path, scratch_path, changed_path, branch_path, trim_path, drc_path, tech_lef, out_path = sys.argv[1:9]
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) > 1:
+            layer = words[1]
+        elif words[:1] == ["WIDTH"] and layer and layer not in half:
+            half[layer] = float(words[1])
+        elif words[:1] == ["END"] and words[1:] == [layer]:
+            layer = None
     connected = open(connected_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", connected)
+    units = int(units.group(1)) if units else 1000
+    for name in list(half):
+        half[name] = max(1, int(round(half[name] * units / 2)))
     scratch = open(scratch_path).read()
     changed = open(changed_path).read().split()
     branches = [line.split()[0] for line in open(branch_path) if line.strip()]
