@@ -69,7 +69,8 @@ $$(ECO_DIR_$(1)_$(2))/final.odb: $$(ECO_RELEASED_$(1)_$(2))/final.odb $$(ECO_DIR
 	  || { cat $$(ECO_DIR_$(1)_$(2))/logs/eco_trim.log; exit 1; }
 	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_route,eco/$(1)/route.tcl,$$(ECO_DIR_$(1)_$(2))/eco.routed_scratch.def,,eco/$(1)/route.tcl,$$(ECO_ENV_$(1)_$(2)))
 	cd $$(ECO_DIR_$(1)_$(2)) && python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
-	  eco.changed_nets.txt eco.branch_nets.txt eco.trim_nets.txt reports/eco.route_drc.rpt final.def > logs/eco_splice.log 2>&1 \
+	  eco.changed_nets.txt eco.branch_nets.txt eco.trim_nets.txt reports/eco.route_drc.rpt \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef final.def > logs/eco_splice.log 2>&1 \
 	  || { cat logs/eco_splice.log; exit 1; }
 	$$(call top_run,$$(ECO_DIR_$(1)_$(2)),$(2),eco_finish,eco/$(1)/finish.tcl,$$(ECO_DIR_$(1)_$(2))/final.odb,,eco/$(1)/finish.tcl,$$(ECO_ENV_$(1)_$(2)))
 	test -s $$(ECO_DIR_$(1)_$(2))/final.v && test -s $$(ECO_DIR_$(1)_$(2))/final.spef
@@ -304,7 +305,7 @@ check-faults-eco-$(1):
 	  > $(FAULTS)/eco-$(1)/route_drc.rpt
 	cd $$(ECO_DIR_$(1)_base) && ! python3 $$(abspath eco/$(1)/splice.py) eco.connected.def eco.routed_scratch.def \
 	  eco.changed_nets.txt eco.branch_nets.txt eco.trim_nets.txt $$(abspath $(FAULTS)/eco-$(1)/route_drc.rpt) \
-	  $$(abspath $(FAULTS)/eco-$(1)/splice.def) \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(abspath $(FAULTS)/eco-$(1)/splice.def) \
 	  > $$(abspath $(FAULTS)/eco-$(1)/splice.log) 2>&1
 	@grep -q "routing violations on nets routed anew, branched or trimmed" $(FAULTS)/eco-$(1)/splice.log && echo "fails as it must: splice on a routing violation" \
 	  || { echo "NOT CAUGHT: splice on a routing violation ($(FAULTS)/eco-$(1)/splice.log)"; exit 1; }; \
