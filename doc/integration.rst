@@ -10,13 +10,16 @@ does is in the Erice-BPU interface specification, and the budgets below are
 derived in the Erice-BPU timing constraints.
 
 Measured figures name the run that made them. The layouts are those of run
-019, which built every level of both revisions from an empty build folder
+020, which built every level of both revisions from an empty build folder
 and signed them off (``make signoff``), in the outline of release 1.1 with
 the spare cells of release 1.2: the released tops and partitions of release
 1.2, exactly as run 017 had built them, and the tops of release 1.3, which
 add ``CTRL`` bit 3 (``alloc_disable``) to them by a change in metal (section
-Release 1.3). Unless a section says otherwise, a figure holds for the tops
-of both releases. Figures that rest on the register
+Release 1.3). Run 021 made that change again on run 020's build with the
+splice that joins each branch to its net's wiring, and signed the changed
+tops off. Run 020 rebuilt release 1.2's layouts byte for byte as run
+017 had built them, so figures that name run 017 hold for it. Unless a
+section says otherwise, a figure holds for the tops of both releases. Figures that rest on the register
 files' typical-only views (power, IR drop and paths through the register
 files) are estimates.
 
@@ -487,7 +490,7 @@ touches are routed, on M2 to M4. A net with wires above M4 keeps them:
 where it gains a pin, a branch runs from its own wire, and where it loses
 one, the pieces that served only that pin are taken off. The base layers
 and every shape from M5 up are release 1.2's, which the sign-off command's
-frozen check holds (run 019).
+frozen check holds (runs 020 and 021).
 
 .. list-table:: Masks, release 1.2 to 1.3
    :header-rows: 1
@@ -502,7 +505,7 @@ frozen check holds (run 019).
    * - V4, M5, V5, M6, V6, M7
      - unchanged
 
-.. list-table:: Spares used, run 019
+.. list-table:: Spares used, runs 020 and 021
    :header-rows: 1
 
    * - function
