@@ -382,10 +382,13 @@ The ECO stage stops on its own where the change cannot be made in metal as
 planned: a load of ``writing`` that reaches the allocation flops and other
 registers in a way that cannot be gated apart, a net with wires above M4
 whose trim would cut above M4 or keep metal on a pin that it lost, a
-routing violation that names a net routed anew, and one that names a
-branched or trimmed net beyond what the scratch session reports of every
-held wire (a short with a pin that it left off the net, a via's landing pad
-that reads as too small without its pin). A first trim of the final
+routing violation that names a net routed anew, a branch that starts on no
+point of its net's wiring and meets none of its segments, and a routing
+violation that names a branched or trimmed net beyond what the scratch
+session reports of every held wire (a short with a pin that it left off the
+net, a via's landing pad that reads as too small without its pin). A
+branch is written to start on a point that its net's wiring has, so that
+the extraction joins it to the net (run 021). A first trim of the final
 revision's ``writing`` net, which left three vias and a stub on the trunk
 with nothing below them, was stopped so: the sign-off command's routing
 check had found the same four minimum-area and one corner-spacing

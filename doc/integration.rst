@@ -527,9 +527,9 @@ frozen check holds (runs 020 and 021).
      - two AND2x2 of group 19
 
 Groups 19 and 21 stand in the strip's east half. The gating gates stand
-beside the update logic whose allocation pins they take over, and the bit
-reaches them over about 52 um of M2 to M4 wire from group 21; it changes
-only on a register write. Of the top's 396 spare cells, 386 are left, all
+beside the update logic whose allocation pins they take over, 10 to 16 um
+from those pins, and the bit reaches them over about 55 um of M2 to M4
+wire from group 21; it changes only on a register write. Of the top's 396 spare cells, 386 are left, all
 still tied and open, and every cell of the top stays within 45.3 um of a
 spare of each kind; the partitions' 221 spare cells each are untouched.
 The spare report lists both (``check-spares-alloc_disable-REV``).
