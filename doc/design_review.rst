@@ -349,7 +349,7 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        M5, M6, M7, V4, V5 and V6. Only the changed nets are routed, on M2 to
        M4, every other net held as a fixed shape.
      - ``[frozen]`` with ``base_layers``, pins, pin order, outline and those
-       layers passes on both changed tops (run 020). A first trial that
+       layers passes on both changed tops (runs 020 and 021). A first trial that
        routed every changed net anew failed it on M5, M6, V4 and V5.
    * - E2
      - The RTL was changed in place, so ``make signoff`` on release 1.3
@@ -361,11 +361,11 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        and each revision's ECO has its own configuration, which starts from
        the top that the same ``make signoff`` rebuilds.
      - ``make signoff`` from an empty build folder rebuilt release 1.2's
-       layouts byte for byte, made the change on both tops and signed off
-       all six configurations (run 020); the final revision's changed top
-       passed there but for one branch that the extraction left unjoined,
-       and passed whole once the splice joined it (run 021). ``signoff
-       lock`` holds ``rtl/`` and ``tb/``.
+       layouts, made the change on both tops and signed off all six
+       configurations (run 021). Run 020 had done the same before the
+       splice joined every branch, and rebuilt release 1.2's layouts byte
+       for byte as run 017 had built them. ``signoff lock`` holds ``rtl/``
+       and ``tb/``.
    * - E3
      - Slack was read only on the allocation and CTRL paths. A scan
        neighbour's output gains wire to the new flop's scan input, and with
@@ -375,7 +375,7 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        that the change joins or loads, scan neighbours and scan enable
        included, and the record lists each one before and after.
      - The ECO's slack record at the level and flat, in both modes, with
-       its floor of 10 ps of setup and 12 ps of hold (run 020), and its
+       its floor of 10 ps of setup and 12 ps of hold (runs 020 and 021), and its
        fault with the floor raised.
    * - E4
      - A spare group at the east edge has a ``cfg_clk`` chain flop as its
@@ -386,7 +386,7 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        clock comes from ``clk`` (``u_config.age_period[6]`` in the base
        revision, ``u_config.g_counter[3].u_counter.count[3]`` in the final).
      - The scan shift check through every chain of both changed tops, and
-       hold on both new shift paths at the fast corner (run 020).
+       hold on both new shift paths at the fast corner (runs 020 and 021).
    * - E5
      - The scan chain trace stops on the new flop, a spare on a chain, and
        chain 8 grows from 2,285 to 2,286 flops and one more inversion, so
@@ -394,7 +394,7 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
      - serious
      - The trace takes the spares that the change wired as scan flops. The
        integration notes give release 1.3's chain lengths.
-     - The scan shift check on both changed tops (run 020).
+     - The scan shift check on both changed tops (runs 020 and 021).
    * - E6
      - In the final revision, ``writing`` (net ``_04316_``) loses seven
        allocation pins and has wires on M5. Routed anew on M2 to M4, it
@@ -405,7 +405,7 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        pins get a branch from its own wire, and the ECO stops where a trim
        would cut above M4.
      - The frozen and routing checks on the final revision's changed top
-       (run 020); the trim takes 25 of the net's 80 pieces off.
+       (runs 020 and 021); the trim takes 25 of the net's 80 pieces off.
    * - E7
      - The claim that older software keeps its behaviour assumed that it
        writes ``CTRL`` bit 3 as 0, which no rule asked. Release 1.2's own

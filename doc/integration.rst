@@ -10,15 +10,14 @@ does is in the Erice-BPU interface specification, and the budgets below are
 derived in the Erice-BPU timing constraints.
 
 Measured figures name the run that made them. The layouts are those of run
-020, which built every level of both revisions from an empty build folder
+021, which built every level of both revisions from an empty build folder
 and signed them off (``make signoff``), in the outline of release 1.1 with
 the spare cells of release 1.2: the released tops and partitions of release
-1.2, exactly as run 017 had built them, and the tops of release 1.3, which
-add ``CTRL`` bit 3 (``alloc_disable``) to them by a change in metal (section
-Release 1.3). Run 021 made that change again on run 020's build with the
-splice that joins each branch to its net's wiring, and signed the changed
-tops off. Run 020 rebuilt release 1.2's layouts byte for byte as run
-017 had built them, so figures that name run 017 hold for it. Unless a
+1.2, and the tops of release 1.3, which add ``CTRL`` bit 3
+(``alloc_disable``) to them by a change in metal (section Release 1.3).
+Release 1.2's figures came out there as run 017 had recorded them, and run
+020 had rebuilt its layouts byte for byte as run 017 had built them, so
+figures that name run 017 hold for it. Unless a
 section says otherwise, a figure holds for the tops of both releases. Figures that rest on the register
 files' typical-only views (power, IR drop and paths through the register
 files) are estimates.

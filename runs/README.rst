@@ -195,3 +195,48 @@ estimates.
      - 0
      - 0
      - all four SIGNOFF PASS under the release bars
+   * - 019
+     - release 1.3's change in metal on both tops: trials on a scratch
+       build of run 017, and a ``make signoff`` from an empty folder,
+       stopped
+     - ECO stages; sign-off of the base revision's changed top (all but the
+       bench's checks, then those), frozen, equivalence, routing, LVS and
+       DRC of the final's
+     - base changed top +62.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - unchanged; 10 spares wired per top; a first trim of the final's
+       ``writing`` net failed the routing check (four minimum-area, one
+       corner spacing), fixed in ``c658d35``
+   * - 020
+     - release 1.2's levels and release 1.3's changed tops, both revisions,
+       from an empty build folder
+     - GDS, ECO, sign-off of six configurations, own checks, views
+     - part +22.7 / +16.9; top +62.8 / +47.8; changed top +62.8 / +48.2;
+       flat +60.2 / +59.7
+     - 0
+     - part +8.9 / +12.0; top +12.1 / +12.1; changed top +12.1 / +12.1;
+       flat +10.8 / +11.5
+     - 0
+     - 0
+     - release 1.2's layouts byte for byte as run 017; changed tops: no
+       cell added, moved, resized or removed, 22 / 22 nets rerouted;
+       five SIGNOFF PASS, the final's changed top FAIL on its parasitics
+       (one branch unjoined)
+   * - 021
+     - release 1.2's levels and release 1.3's changed tops, both revisions,
+       from an empty build folder, with every branch of the change joined
+     - GDS, ECO, sign-off of six configurations, own checks, views
+     - part +22.7 / +16.9; top +62.8 / +47.8; changed top +62.8 / +48.2;
+       flat +60.2 / +59.7
+     - 0
+     - part +8.9 / +12.0; top +12.1 / +12.1; changed top +12.1 / +12.1;
+       flat +10.8 / +11.5
+     - 0
+     - 0
+     - every recorded figure as in runs 017 and 020; changed tops: no cell
+       added, moved, resized or removed, 22 / 22 nets rerouted; all six
+       SIGNOFF PASS
+

@@ -31,6 +31,38 @@ bpu_part-final,setup_slack_ns,0.016861
 bpu_part-final,synth_cells,10957
 bpu_part-final,timed_endpoints,13055
 bpu_part-final,wire_length_um,111989
+bpu_top-alloc_disable-base,bench_blocks_per_kcycle,1000
+bpu_top-alloc_disable-base,bench_workload_end_ns,2052.1
+bpu_top-alloc_disable-base,bench_workload_start_ns,876.1
+bpu_top-alloc_disable-base,cell_area_um2,3608.89
+bpu_top-alloc_disable-base,core_area_um2,13621.3
+bpu_top-alloc_disable-base,die_area_um2,57767.6
+bpu_top-alloc_disable-base,excepted_endpoints,1050
+bpu_top-alloc_disable-base,exceptions,7
+bpu_top-alloc_disable-base,hold_slack_ns,0.012066
+bpu_top-alloc_disable-base,max_delays_ns,28.352
+bpu_top-alloc_disable-base,period_ns,1.176
+bpu_top-alloc_disable-base,power_mw,344.161
+bpu_top-alloc_disable-base,setup_slack_ns,0.062789
+bpu_top-alloc_disable-base,synth_cells,16645
+bpu_top-alloc_disable-base,timed_endpoints,14590
+bpu_top-alloc_disable-base,wire_length_um,301575
+bpu_top-alloc_disable-final,bench_blocks_per_kcycle,1000
+bpu_top-alloc_disable-final,bench_workload_end_ns,2052.1
+bpu_top-alloc_disable-final,bench_workload_start_ns,876.1
+bpu_top-alloc_disable-final,cell_area_um2,3594.61
+bpu_top-alloc_disable-final,core_area_um2,13621.3
+bpu_top-alloc_disable-final,die_area_um2,57767.6
+bpu_top-alloc_disable-final,excepted_endpoints,1050
+bpu_top-alloc_disable-final,exceptions,7
+bpu_top-alloc_disable-final,hold_slack_ns,0.012126
+bpu_top-alloc_disable-final,max_delays_ns,28.352
+bpu_top-alloc_disable-final,period_ns,1.176
+bpu_top-alloc_disable-final,power_mw,346.645
+bpu_top-alloc_disable-final,setup_slack_ns,0.048162
+bpu_top-alloc_disable-final,synth_cells,16619
+bpu_top-alloc_disable-final,timed_endpoints,14590
+bpu_top-alloc_disable-final,wire_length_um,301690
 bpu_top-base,bench_blocks_per_kcycle,1000
 bpu_top-base,bench_workload_end_ns,2052.1
 bpu_top-base,bench_workload_start_ns,876.1
