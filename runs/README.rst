@@ -239,4 +239,15 @@ estimates.
      - every recorded figure as in runs 017 and 020; changed tops: no cell
        added, moved, resized or removed, 22 / 22 nets rerouted; all six
        SIGNOFF PASS
+   * - 022
+     - release 1.3: ``signoff run --release`` on four of the six
+       configurations, on run 021's build
+     - release sign-off
+     - as run 021
+     - 0
+     - as run 021
+     - 0
+     - 0
+     - both partitions, ``bpu_top-base`` and ``bpu_top-alloc_disable-final``
+       SIGNOFF PASS under the release bars; the other two not yet run
 
