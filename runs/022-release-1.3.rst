@@ -9,8 +9,8 @@ on all six configurations. This run ran ``signoff run --release`` on that
 build, one configuration at a time at ``-j 13``, each into a folder of its
 own (``build/release/NAME``), from 15:32 to 16:52: on both
 partitions, on the base revision's top and on the final revision's changed
-top, which run 020 had failed. A top's whole run takes about half an hour
-and a changed top's about an hour, so the two others, ``bpu_top-final``
+top, which run 020 had failed. Each top's whole run took about half an hour
+(30 and 33 minutes), so the two others, ``bpu_top-final``
 (release 1.2's layout, which passed the release bars in run 018) and
 ``bpu_top-alloc_disable-base``, were left for a later run, and release 1.3
 is not marked yet.
