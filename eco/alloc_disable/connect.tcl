@@ -11,7 +11,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file dirname [file dirname $eco_dir]]/flow/common/load.tcl
-source $eco_dir/eco_procs.tcl
+source [file dirname $eco_dir]/common/eco_procs.tcl
 
 set start $::env(ECO_START)
 set reports $::env(REPORTS_DIR)
@@ -169,27 +169,4 @@ dict for {name loads} $alloc_points {
   }
 }
 
-# every net whose pins changed is routed anew, or gets a branch
-lassign [release_changed_nets $top_level] changed branches trims
-write_trim_pins $::env(RESULTS_DIR)/eco.trim_pins.txt $trims
-set file [open $::env(RESULTS_DIR)/eco.trim_nets.txt w]
-foreach trim $trims {
-  puts $file [join [concat [lindex $trim 0] [lindex $trim 1]] " "]
-}
-close $file
-set file [open $::env(RESULTS_DIR)/eco.branch_nets.txt w]
-foreach branch $branches {
-  puts $file [join [concat [lrange $branch 0 1] [lindex $branch 2]] " "]
-}
-close $file
-write_spare_use $reports/eco.spares.rpt $used
-set spare_pins [concat {*}[lmap inst $used {
-  lmap iterm [$inst getITerms] { if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } { continue }; set iterm }
-}]]
-write_pin_list $::env(RESULTS_DIR)/eco.pins.txt [lsort -unique [concat $touched_pins $spare_pins]]
-set file [open $::env(RESULTS_DIR)/eco.changed_nets.txt w]
-puts $file [join [lsort $changed] \n]
-close $file
-puts "ECO: [llength $used] spares used, [llength $changed] nets to route, [llength $branches] to branch, [llength $trims] to trim"
-write_def $::env(RESULTS_DIR)/eco.connected.def
-write_db $::env(RESULTS_DIR)/eco.connected.odb
+write_change $top_level $touched_pins $reports
