@@ -59,7 +59,7 @@ CI_OUT := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 3
 CI_CONFIGS := $(foreach level,bpu_top bpu_part,$(addprefix $(level)-,$(REVISIONS)))
-CI_ECO_CONFIGS := $(foreach eco,$(ECOS),$(addprefix $(eco)-,$(REVISIONS)))
+CI_ECO_CONFIGS := $(foreach eco,$(ECO_RTL),$(addprefix $(eco)-,$(REVISIONS)))
 
 .PHONY: ci ci-function ci-layout ci-early $(addprefix ci-function-,$(CI_CONFIGS) $(CI_ECO_CONFIGS))
 ci:
@@ -187,18 +187,18 @@ doc-ports: $(foreach level,$(PORT_LEVELS),$(foreach revision,$(REVISIONS),$(call
 
 # Changes in metal on the released tops, each with its sources, layouts,
 # checks and views (tools/eco.mk)
-$(foreach eco,$(ECOS),$(eval $(call eco_source_rules,$(eco))))
+$(foreach eco,$(ECO_RTL),$(eval $(call eco_source_rules,$(eco))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_rules,$(eco),$(revision)))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_check_rules,$(eco),$(revision)))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(eco)-$(revision),bpu_top,$(BUILD)/bpu_top-$(eco)-$(revision)/final,$(TOP_SDC),$(VIEWS_DIR)/$(revision)/bpu_part/bpu_part_%.lib))))
 $(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_view_rules,$(eco),$(revision)))))
-$(foreach eco,$(ECOS),$(foreach revision,$(REVISIONS),$(eval $(call eco_sim_rules,$(eco),$(revision)))))
+$(foreach eco,$(ECO_RTL),$(foreach revision,$(REVISIONS),$(eval $(call eco_sim_rules,$(eco),$(revision)))))
 $(foreach eco,$(ECOS),$(eval $(call eco_fault_rules,$(eco))))
 
 .PHONY: eco-sources sim-faults-eco check-faults-eco
-eco-sources: $(addprefix eco-sources-,$(ECOS))
+eco-sources: $(addprefix eco-sources-,$(ECO_RTL))
 check-faults-eco: $(addprefix check-faults-eco-,$(ECOS))
-sim-faults-eco: $(foreach eco,$(ECOS),$(addprefix sim-faults-$(eco)-,$(REVISIONS)))
+sim-faults-eco: $(foreach eco,$(ECO_RTL),$(addprefix sim-faults-$(eco)-,$(REVISIONS)))
 
 .PHONY: designs
 designs:
@@ -214,4 +214,4 @@ help:
 	@echo "hand-off: views-REV views-readback-REV doc-ports"
 	@echo "checks: ci ci-function ci-flow ci-equivalence ci-floorplan ci-early"
 	@echo "changes in metal: eco-sources eco-ECO-REV checks-ECO-REV views-ECO-REV views-readback-ECO-REV sim-faults-eco"
-	@echo "REV is one of: $(REVISIONS); ECO is one of: $(ECOS)"
+	@echo "REV is one of: $(REVISIONS); ECO is one of: $(ECOS) (in metal), $(ECO_RTL) (RTL and bench)"

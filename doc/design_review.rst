@@ -12,7 +12,8 @@ design as it stood, and the last column says what the run showed. Findings
 E1 to E4 come from the review of the plan for release 1.3, the allocation
 disable made in metal, and E5 to E8 from a review of its specification,
 RTL patch and ECO by a reviewer who had no part in them, and from the
-author of its tests.
+author of its tests. Finding E9 is a case worked on release 1.3's top,
+which release 1.4 mends in metal.
 
 .. list-table::
    :header-rows: 1
@@ -425,4 +426,24 @@ clock and the loop's wires grow by under 11 um and 7 um, a few picoseconds.
        rises within the setup window of edge e.
      - ``+test=alloc_flight +exact_sync``, which fails on the bit gated one
        stage early, where the run without ``+exact_sync`` cannot tell.
+   * - E9
+     - A write is in flight, performed but not yet acknowledged, when
+       ``cfg_rst_n`` pulses low for 275 ps between two ``clk`` edges. The
+       requester, reset with the port, raises the next write 248 ps after
+       the first ``cfg_clk`` edge after the release, so ``cfg_req`` is low
+       for 584 ps and no ``clk`` edge sees it. The ``clk`` side still holds
+       the first access as done, and acknowledges the second without
+       performing it. A read in its place returns the holding register's
+       old data.
+     - serious
+     - The synchronised port reset also enters ``clk`` through a two-flop
+       synchroniser, and while it lasts the request reads low on the
+       ``clk`` side, so the handshake returns to idle there too (the
+       Erice-BPU interface specification, section Resets). Release 1.4
+       makes it in metal from five spare cells.
+     - ``+test=cfg_reset_short``: two write and two read rounds with
+       pulses of 275 ps and 1.5 ns, whose premise (no ``clk`` edge sees
+       ``cfg_req`` low) the test checks. It fails on release 1.3's RTL
+       with ``register 0x04 read 0x00002000 ... expected 0x00003000``
+       (``make sim-miss-port_reset-REV``).
 

@@ -337,11 +337,19 @@ Core reset (``rst_n``)
   inside its setup window.
 
 Register port reset (``cfg_rst_n``)
-  Returns the ``cfg_clk`` side of the handshake to idle: ``cfg_ack`` low
-  from the first ``cfg_clk`` edge after ``cfg_rst_n`` falls. The core side
-  drops its acknowledge when it sees the request fall. The predictor, its
-  registers and its counters are untouched. A write whose handshake the
-  reset cuts short may or may not have been performed.
+  Returns both sides of the handshake to idle. The ``cfg_clk`` side drops
+  ``cfg_ack`` from the first ``cfg_clk`` edge after ``cfg_rst_n`` falls. The
+  synchronised port reset also reaches the ``clk`` side through a two-flop
+  synchroniser, and while that side sees it the core starts no access and
+  drops its acknowledge. The requester is reset with the port and lowers
+  ``cfg_req``. A request that is high after the release is a new access,
+  which the core performs once, whether or not a ``clk`` edge saw
+  ``cfg_req`` low in between (for example when the requester lowers it for
+  less than a ``clk`` period). The predictor, its registers and its counters
+  are untouched. A write whose handshake the reset cuts short may or may not
+  have been performed. Releases up to 1.3 lack the ``clk`` side of this
+  reset: there a request whose low time no ``clk`` edge sees is acknowledged
+  without being performed.
 
 Acknowledge after a release
   Both resets release the ``cfg_clk`` side through two-flop synchronisers
@@ -370,8 +378,12 @@ under it.
 The core performs an access once, in one ``clk`` cycle W. With edge e the
 first rising ``clk`` edge that samples ``cfg_req`` high, W is cycle e+2, or
 e+3 when ``cfg_req`` rises within the setup window of edge e, which cannot
-be seen from outside. RTL simulation always shows e+2. A read returns the
-registers of cycle W, and a write takes effect at the edge that ends it.
+be seen from outside. RTL simulation always shows e+2. After a register
+port reset, W is also no earlier than cycle p+2, where edge p is the first
+rising ``clk`` edge that samples the synchronised port reset released (it
+releases at the second rising ``cfg_clk`` edge after ``cfg_rst_n`` rises).
+A read returns the registers of cycle W, and a write takes effect at the
+edge that ends it.
 
 .. list-table:: Register map (32-bit, in the ``clk`` domain)
    :header-rows: 1

@@ -97,13 +97,25 @@ ECOS = {
         "+test=alloc_disable,alloc_flight,alloc_forward,alloc_reset",
         "+test=alloc_flight +exact_sync",
     ],
+    "port_reset": [],
+}
+
+# An ECO made on another's top runs that one's tests too; its own may join
+# a run of the base's, as the runs stay twelve.
+ECO_BASE = {"port_reset": "alloc_disable"}
+ECO_JOINED = {
+    "port_reset": {"+test=cfg_reset,registers": "+test=cfg_reset,registers,cfg_reset_short"},
 }
 
 
 def eco_runs(name):
-    dropped = ["+test=registers", "+test=aging_flush"]
-    runs = [ECO_MERGED.get(run, run) for run in BENCH_RUNS if run not in dropped]
-    return runs + ECOS[name]
+    if name in ECO_BASE:
+        runs = eco_runs(ECO_BASE[name]) + ECOS[name]
+    else:
+        dropped = ["+test=registers", "+test=aging_flush"]
+        runs = [ECO_MERGED.get(run, run) for run in BENCH_RUNS if run not in dropped] + ECOS[name]
+    joined = ECO_JOINED.get(name, {})
+    return [joined.get(run, run) for run in runs]
 
 
 def eco_design(name, revision):
