@@ -19,7 +19,90 @@
    // A CTRL write reaches the core through the request synchroniser, so the
    // bench knows the edge that first samples the request and bounds the
    // cycle in which the write is performed from it.
-@@ -1017,7 +1029,8 @@
+@@ -238,6 +250,20 @@
+   bit hold_updates_at_control;
+   bit exact_sync;
+ 
++  // After a register port reset the core also waits for the release to
++  // cross into clk, so the sampling edge is the later of the request's edge
++  // and port_release_edge, the first rising clk edge strictly after the
++  // cfg_clk edge at which the port reset's synchroniser releases. The edge
++  // is predicted as soon as cfg_rst_n rises, and checked when it comes. A
++  // core reset restarts both clk synchronisers together, so it needs no
++  // edge of its own.
++  bit [1:0] port_release_stages;
++  bit port_stage_seen;
++  real port_stage_time;
++  real port_release_time;
++  longint port_release_edge;
++  bit port_release_passed;
++
+   // core reset against cfg_clk: cfg_ack may change up to AckDelay after a
+   // rising edge, and a fall of rst_n within CfgSetup before an edge may be
+   // taken one edge later
+@@ -572,8 +598,13 @@
+           inputs.request_valid = 1'b0;
+         end
+         // An update whose decision cycle may or may not follow the write is
+-        // held back, so that the traffic's later predictions are known.
+-        if (hold_updates_at_control && control_write_open()) begin
++        // held back, so that the traffic's later predictions are known. When
++        // a port reset's release moves the sampling edge past the request's
++        // edge, updates are also held in the three cycles up to that edge,
++        // whose decisions (three cycles on, four beside a flush) fall in the
++        // write's window.
++        if (hold_updates_at_control && (control_write_open() || (control_window_sent
++            && cycle >= control_request_edge - 2 && cycle <= control_request_edge))) begin
+           inputs.update_valid = 1'b0;
+         end
+       end
+@@ -811,6 +842,33 @@
+       end
+     endfunction
+ 
++    // at every rising clk edge, before the request is watched
++    function void watch_port_release();
++      real release_time;
++      longint predicted;
++      // no access is raised before the first cfg_clk edge
++      if (port_release_passed || cfg_rst_n_pin !== 1'b1 || !port_stage_seen) begin
++        return;
++      end
++      if (port_release_stages == 2'b11) begin
++        release_time = port_release_time;
++      end else begin
++        release_time = port_stage_time + cfg_period * (port_release_stages[0] ? 1.0 : 2.0);
++      end
++
++      // Half a picosecond settles an edge that coincides with the release
++      // towards the edge after it.
++      predicted = cycle + longint'($floor((release_time - $realtime + 0.0005) / clk_period)) + 1;
++      if (port_release_stages == 2'b11 && $realtime > release_time) begin
++        port_release_passed = 1'b1;
++        if (port_release_edge >= 0 && port_release_edge != cycle) begin
++          fail($sformatf("bench: port reset release predicted at clk edge %0d, reached clk at edge %0d",
++                         port_release_edge, cycle));
++        end
++      end
++      port_release_edge = predicted;
++    endfunction
++
+     function bit control_write_open();
+       return job_busy && job_write && {job_address[7:2], 2'b00} == AddressControl && !control_window_sent;
+     endfunction
+@@ -828,7 +886,10 @@
+     // The synchroniser may take the request one edge late, so the write is
+     // performed two or three cycles after the sampling edge.
+     function void send_control_window();
+-      if (control_write_open() && control_request_seen) begin
++      if (control_write_open() && control_request_seen && cfg_rst_n_pin === 1'b1) begin
++        if (port_release_edge > control_request_edge) begin
++          control_request_edge = port_release_edge;
++        end
+         model.control_write(job_data, control_request_edge + 2, control_request_edge + (exact_sync ? 2 : 3));
+         control_window_sent = 1'b1;
+       end
+@@ -1017,7 +1078,8 @@
        job_checked = 1'b1;
      endfunction
  
@@ -29,7 +112,7 @@
      function void port_step();
        if (started && $isunknown(cfg_ack)) begin
          fail("cfg_ack unknown");
-@@ -1685,6 +1698,142 @@
+@@ -1685,6 +1747,142 @@
        end
      endtask
  
@@ -172,7 +255,27 @@
      // every register, and a core reset during each phase of a handshake
      task run_registers();
        bit [31:0] value;
-@@ -4625,6 +4774,7 @@
+@@ -4092,7 +4290,8 @@
+     // allocation disable (CTRL bit 3)
+ 
+     // the cycle whose ending edge first samples a request that the
+-    // requester raises at its next falling cfg_clk edge
++    // requester raises at its next falling cfg_clk edge, or the port reset
++    // release's edge where that comes later
+     function longint next_request_edge();
+       real raise;
+       real edge_time;
+@@ -4107,6 +4306,9 @@
+         edge_time += clk_period;
+         edge_cycle++;
+       end
++      if (port_release_edge > edge_cycle) begin
++        edge_cycle = port_release_edge;
++      end
+       return edge_cycle;
+     endfunction
+ 
+@@ -4625,6 +4827,7 @@
          "random": run_random();
          "core_reset": run_core_reset();
          "cfg_reset": run_cfg_reset();
@@ -180,7 +283,20 @@
          "registers": run_registers();
          "drops": run_drops();
          "directed": run_directed();
-@@ -4755,6 +4905,7 @@
+@@ -4739,6 +4942,12 @@
+     control_request_edge = -1;
+     control_window_sent = 1'b0;
+     hold_updates_at_control = 1'b0;
++    port_release_stages = 2'b00;
++    port_stage_seen = 1'b0;
++    port_stage_time = 0.0;
++    port_release_time = 0.0;
++    port_release_edge = -1;
++    port_release_passed = 1'b0;
+     cfg_edges_released = 0;
+     ack_release_checks = 0;
+     earliest_ack_edge = 0;
+@@ -4755,6 +4964,7 @@
      shortest_core_reset = 0.0;
      release_cycle_planned = -1;
      release_late = 1'b0;
@@ -188,7 +304,41 @@
  
      bench = new();
      bench.main();
-@@ -4819,7 +4970,18 @@
+@@ -4778,6 +4988,25 @@
+     cfg_edges_released = 0;
+   end
+ 
++  // port reset synchroniser on cfg_clk
++  always @(negedge cfg_rst_n_pin) begin
++    port_release_stages = 2'b00;
++    port_release_passed = 1'b0;
++  end
++
++  always @(posedge cfg_clk) begin
++    port_stage_seen = 1'b1;
++    port_stage_time = $realtime;
++    if (cfg_rst_n_pin !== 1'b1) begin
++      port_release_stages = 2'b00;
++    end else begin
++      if (port_release_stages == 2'b01) begin
++        port_release_time = $realtime;
++      end
++      port_release_stages = {port_release_stages[0], 1'b1};
++    end
++  end
++
+   // the core reset as the acknowledge register sees it
+   always @(posedge cfg_clk) begin
+     cfg_rise_time = $realtime;
+@@ -4791,6 +5020,7 @@
+   always @(posedge clk) begin
+     clk_rise_time = $realtime;
+     if (bench != null) begin
++      bench.watch_port_release();
+       bench.watch_control_request();
+     end
+   end
+@@ -4819,7 +5049,18 @@
      job_busy = 1'b0;
      forever begin
        @(negedge cfg_clk);
