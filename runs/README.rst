@@ -251,3 +251,16 @@ estimates.
      - both partitions, ``bpu_top-base`` and ``bpu_top-alloc_disable-final``
        SIGNOFF PASS under the release bars; the other two not yet run
 
+   * - 023
+     - release 1.3: layouts rebuilt from an empty build folder on
+       ``212bc3f``, and ``signoff run --release`` on the configurations
+       that run 022 left
+     - release sign-off
+     - as run 021
+     - 0
+     - as run 021
+     - 0
+     - 0
+     - every routed DEF byte for byte as run 021's; both partitions,
+       ``bpu_top-final`` and ``bpu_top-alloc_disable-base`` SIGNOFF PASS
+       under the release bars, so all six have passed them
