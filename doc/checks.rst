@@ -333,9 +333,11 @@ tied.
 Changes in metal
 ----------------
 
-A change in metal such as release 1.3's ``alloc_disable`` changes the top
-alone, so its checks take the changed top (``build/bpu_top-ECO-REV``) with
-the released partitions. ``checks-ECO-REV`` runs them:
+A change in metal such as release 1.3's ``alloc_disable`` or release 1.4's
+``port_reset`` changes the top alone, so its checks take the changed top
+(``build/bpu_top-ECO-REV``) with the released partitions. ``port_reset`` is
+made on ``alloc_disable``'s changed top, so its "before" is that top.
+``checks-ECO-REV`` runs them:
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +379,14 @@ and a seventh item, ``spare_used``, holds that each of them is a spare of
 the level and drives logic. The reach of each kind is measured to the
 spares that are left. The scan trace takes the used spare flops as scan
 flops.
+For ``port_reset`` the list holds the spares of both changes
+(``eco.spares_all.rpt``).
+
+The bench of a change that mends a fault carries a test that must fail on
+the RTL before the change. ``sim-miss-ECO-REV`` builds the change's bench on
+its base's RTL and runs each such test, passing only when every one fails
+with its message: for ``port_reset``, ``+test=cfg_reset_short`` on release
+1.3's RTL with ``register 0x.. read``.
 
 The ECO stage stops on its own where the change cannot be made in metal as
 planned: a load of ``writing`` that reaches the allocation flops and other

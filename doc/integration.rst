@@ -553,3 +553,62 @@ writes the changed top's views under
 ``build/views/alloc_disable-REV/bpu_top/``, with unchanged pins; the
 partition's views are release 1.2's, under ``build/views/REV/bpu_part/``.
 
+
+Release 1.4
+-----------
+
+Release 1.4 mends the register port reset on release 1.3's tops. Up to
+release 1.3 the ``clk`` side of the handshake saw only ``cfg_req``, so a
+``cfg_rst_n`` pulse that left ``cfg_req`` low for less than a ``clk`` period
+(a requester that raises its next access in the first ``cfg_clk`` cycle
+after the release, 248 ps after the edge) let the access before the reset
+stand as done there, and the core acknowledged the next one without
+performing it. From release 1.4 the synchronised port reset also enters
+``clk`` through a two-flop synchroniser, and while it lasts the request
+reads low on the ``clk`` side (the Erice-BPU interface specification,
+section Resets). Normal accesses keep their cycle W and their acknowledge
+edges; after a port reset, W comes no earlier than two ``clk`` cycles after
+the port reset's release reaches ``clk``, and ``cfg_ack`` can still first
+rise at the fifth ``cfg_clk`` edge after the release. The ports, pins,
+outline, supply grid, timing budgets and partitions are release 1.3's.
+
+The change is made in metal on release 1.3's changed top of each revision,
+as ``make`` rebuilds it, in the same way as release 1.3's: five spare cells
+of the strip are wired, no cell is added, moved, resized or removed, and the
+changed nets are routed on M2 to M4, so the masks that change are again M1
+(the vias' landing pads), V1, M2, V2, M3, V3 and M4.
+
+.. list-table:: Spares used by release 1.4
+   :header-rows: 1
+
+   * - function
+     - base and final
+   * - the synchroniser's two stages (SDFHx1, on the ``clk`` tree and the
+       top's ``clk`` chain)
+     - ``spare_strip_g10_SDFHx1_0``, ``spare_strip_g10_SDFHx1_1``
+   * - the core reset ahead of each stage's D, as in the design's own
+       synchronisers (NOR2x1 of the port reset's and the stage's
+       complements with the core reset's)
+     - group 10, group 9
+   * - the request gated with the second stage (OR2x2 on the request
+       synchroniser's inverted output, ahead of its inverter)
+     - group 21
+
+The synchroniser's group is the nearest with two free spare flops: group
+10, about 30 um south of the register port, since group 21 beside the port
+holds release 1.3's flop. Its second NOR2x1 comes from group 9, 27 um
+further west, group 10's own being taken by the first stage. The request
+gate stands in group 21, 15 to 17 um from the inverter that it feeds. Of the top's 396 spare cells, 381 are left, all still tied and open,
+and every cell of the top stays within 52.0 um (base) and 49.8 um (final)
+of a spare of each kind, the NOR2x1 being now the farthest kind.
+
+The two flops join the top's ``clk`` chain one after the other, behind
+``u_config.g_counter[1].u_counter.count[7]`` in the base revision and
+behind ``u_config.g_counter[0].u_counter.count[17]`` in the final. That chain
+holds 2,288 flops in release 1.4, two more than in release 1.3, and a bit
+leaves it inverted twice more. The other chains are release 1.3's.
+
+``make eco-port_reset-REV`` makes the change once ``make layouts-REV`` has
+built release 1.3's top, with its results in
+``build/bpu_top-port_reset-REV/`` as for release 1.3, and the spares of
+both changes in ``reports/eco.spares_all.rpt``.

@@ -479,7 +479,11 @@ releases through a synchroniser, so no access completes while the core is in
 reset (review finding R5). The masked acknowledge passes one more ``cfg_clk``
 register before it leaves, so ``cfg_ack`` changes only at a ``cfg_clk`` edge,
 also when the core reset asserts in the middle of an access (review finding
-R20). The register map is in the interface specification.
+R20). From release 1.4 the synchronised port reset also enters ``clk``
+through a second synchroniser, and the request counts there only while that
+one is released, so a port reset returns the ``clk`` side to idle even when
+no ``clk`` edge sees ``cfg_req`` low (review finding E9). The register map is
+in the interface specification.
 
 Clocks, resets and test
 -----------------------

@@ -264,3 +264,16 @@ estimates.
      - every routed DEF byte for byte as run 021's; both partitions,
        ``bpu_top-final`` and ``bpu_top-alloc_disable-base`` SIGNOFF PASS
        under the release bars, so all six have passed them
+   * - 024
+     - release 1.4: the register port reset made in metal on release 1.3's
+       changed tops of both revisions, on run 023's layouts
+     - ECO stages, sign-off of both changed tops with ``--record``, own
+       checks, views, faults of the own checks
+     - changed top +62.7 / +48.0; flat +60.2 / +59.7
+     - 0
+     - changed top +12.1 / +12.1; flat +10.8 / +11.5
+     - 0
+     - 0
+     - release 1.3's change rebuilt byte for byte; five spares wired per
+       top, no cell added, moved, resized or removed, 13 / 13 nets
+       rerouted; both SIGNOFF PASS

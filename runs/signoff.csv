@@ -95,3 +95,35 @@ bpu_top-final,setup_slack_ns,0.047763
 bpu_top-final,synth_cells,16650
 bpu_top-final,timed_endpoints,14585
 bpu_top-final,wire_length_um,301550
+bpu_top-port_reset-base,bench_blocks_per_kcycle,1000
+bpu_top-port_reset-base,bench_workload_end_ns,2052.1
+bpu_top-port_reset-base,bench_workload_start_ns,876.1
+bpu_top-port_reset-base,cell_area_um2,3608.89
+bpu_top-port_reset-base,core_area_um2,13621.3
+bpu_top-port_reset-base,die_area_um2,57767.6
+bpu_top-port_reset-base,excepted_endpoints,1054
+bpu_top-port_reset-base,exceptions,7
+bpu_top-port_reset-base,hold_slack_ns,0.012066
+bpu_top-port_reset-base,max_delays_ns,28.352
+bpu_top-port_reset-base,period_ns,1.176
+bpu_top-port_reset-base,power_mw,344.161
+bpu_top-port_reset-base,setup_slack_ns,0.062655
+bpu_top-port_reset-base,synth_cells,16655
+bpu_top-port_reset-base,timed_endpoints,14600
+bpu_top-port_reset-base,wire_length_um,301791
+bpu_top-port_reset-final,bench_blocks_per_kcycle,1000
+bpu_top-port_reset-final,bench_workload_end_ns,2052.1
+bpu_top-port_reset-final,bench_workload_start_ns,876.1
+bpu_top-port_reset-final,cell_area_um2,3594.61
+bpu_top-port_reset-final,core_area_um2,13621.3
+bpu_top-port_reset-final,die_area_um2,57767.6
+bpu_top-port_reset-final,excepted_endpoints,1054
+bpu_top-port_reset-final,exceptions,7
+bpu_top-port_reset-final,hold_slack_ns,0.012126
+bpu_top-port_reset-final,max_delays_ns,28.352
+bpu_top-port_reset-final,period_ns,1.176
+bpu_top-port_reset-final,power_mw,346.645
+bpu_top-port_reset-final,setup_slack_ns,0.047973
+bpu_top-port_reset-final,synth_cells,16854
+bpu_top-port_reset-final,timed_endpoints,14600
+bpu_top-port_reset-final,wire_length_um,301907
