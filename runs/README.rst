@@ -277,3 +277,13 @@ estimates.
      - release 1.3's change rebuilt byte for byte; five spares wired per
        top, no cell added, moved, resized or removed, 13 / 13 nets
        rerouted; both SIGNOFF PASS
+   * - 025
+     - release 1.4: ``signoff run --release`` on both changed tops, on run
+       024's build
+     - release sign-off
+     - as run 024
+     - 0
+     - as run 024
+     - 0
+     - 0
+     - both SIGNOFF PASS under the release bars
