@@ -134,10 +134,15 @@ minimum delay at 0. Every input must be driven at least as strongly as a
      - ``clk``
      - 640
      - 640
-   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``
      - ``cfg_clk``
      - 4000
      - 4000
+   * - ``cfg_rdata``
+     - launched by ``clk`` (the read-data holding register)
+     -
+     - at its pin within 1176 ps of the ``clk`` edge at the holding
+       register; valid while ``cfg_ack`` is high
    * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - ``clk``
      - 235.2

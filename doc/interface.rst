@@ -163,7 +163,10 @@ Top ports
 
 All inputs are sampled at the rising edge of their clock and every output
 leaves a register, so each output changes only at a rising edge of its own
-clock, also when a reset asserts. The top has no path from an input to an
+clock, also when a reset asserts. The exception is ``cfg_rdata``, which
+leaves the read-data holding register in the ``clk`` domain: it is loaded at
+the ``clk`` edge that ends a read's cycle W, while ``cfg_ack`` is still low,
+and holds until the next read. The top has no path from an input to an
 output that does not pass a register.
 
 Request and prediction
@@ -184,7 +187,7 @@ last update or flush.
 
 A request is not served, and gives no prediction, when
 
-* the core is in reset, or in the two cycles after its release (see Resets);
+* the core is in reset, or before cycle F' (see Resets);
 * it has the same thread as the request served in the previous cycle. It is
   dropped and sets ``STATUS.alternation`` (sticky);
 * its thread has a flush accepted in the same cycle. It is squashed, with no
@@ -207,8 +210,10 @@ The fetch side must keep these rules, which the testbench checks by
 assertion:
 
 * Threads alternate: no thread in two consecutive cycles.
-* At most 32 blocks per thread are in flight, counted from the prediction to
-  the last update or flush that names the block. Because IDs are given out in
+* At most 32 blocks per thread are in flight, counted from the cycle in
+  which the block's request is presented to the last update or flush that
+  names it; a block that none will name leaves flight at its prediction.
+  Because IDs are given out in
   order, the span from the oldest block still in flight to the newest one may
   hold at most 32 IDs, so that no ID is given out again while its earlier
   block is in flight. After a flush the span ends at ``fl_id``, so with 32
@@ -241,7 +246,7 @@ block only from the cycle after its prediction was delivered. The slot-valid
 mask used for the flush's own shift is the block's, as requested; ``fl_slot``
 counts as executed whether or not its mask bit is set. After the restore the
 thread's history, folds, shift total and next block ID are as if the block
-had been predicted with the flush's outcome.
+had ended at ``fl_slot`` with the flush's outcome.
 
 Collisions
 ----------
@@ -296,7 +301,9 @@ Collisions
        in cycle W acts on every update whose decision cycle is after W, and
        on no other: with acceptance in cycle a, on updates with a >= W-2
        (a >= W-3 beside a flush). All writes of one update see the same
-       value of each bit.
+       value of each bit. A request presented in cycle t uses
+       ``tagged_enable`` of cycle t+2, so a write performed in cycle W acts
+       on requests from cycle W-1 on.
 
 Resets
 ------
@@ -347,9 +354,7 @@ Register port reset (``cfg_rst_n``)
   ``cfg_req`` low in between (for example when the requester lowers it for
   less than a ``clk`` period). The predictor, its registers and its counters
   are untouched. A write whose handshake the reset cuts short may or may not
-  have been performed. Releases up to 1.3 lack the ``clk`` side of this
-  reset: there a request whose low time no ``clk`` edge sees is acknowledged
-  without being performed.
+  have been performed.
 
 Acknowledge after a release
   Both resets release the ``cfg_clk`` side through two-flop synchronisers
@@ -403,13 +408,14 @@ edge that ends it.
      - ``AGE_PERIOD``
      - rw
      - 0
-     - [15:0] cycles between aging steps; 0 stops aging
+     - [15:0] cycles between aging steps; 0 stops aging. 1 must not be
+       written, because it leaves no update slot
    * - 0x08
      - ``STATUS``
      - r, w1c
      - 0
      - [0] ``alternation`` (sticky), [1] ``restore`` (sticky),
-       [2] ``walk_done`` (read-only)
+       [2] ``walk_done`` (read-only, 1 from cycle F'+128)
    * - 0x0C
      - ``PRED_COUNT``
      - r, w clears
@@ -446,9 +452,14 @@ must be written as 0, because a later release may give them a function:
 release 1.3 gives one to ``CTRL`` bit 3, so a write of 0xFFFFFFFB to
 ``CTRL``, which sets the other bits on earlier releases as intended, also
 disables allocation there. The
-counters are 32 bits and wrap. A counter counts an event in the cycle it
-happens, and a read returns the value of the cycle in which the core performs
-it. Aging steps are not counted.
+counters are 32 bits and wrap. ``PRED_COUNT`` counts a prediction in its
+cycle, ``UPDATE_COUNT`` and ``FLUSH_COUNT`` count in the acceptance cycle a,
+and ``MISPREDICT_COUNT`` and ``ALLOC_COUNT`` in cycle a+4 (a+5 when a flush
+was accepted in cycle a too). A dropped request sets its ``STATUS`` bit in
+the cycle in which it is presented. An event in the cycle W of a clear is
+kept: a counter cleared in W counts the events of W, and a ``STATUS`` bit
+written 1 in W stays set by a request dropped in W. A read returns the value
+of the cycle in which the core performs it. Aging steps are not counted.
 
 Partition ports
 ---------------

@@ -330,7 +330,8 @@ partition, which keeps it off the loop.
 
 With the control bit ``tagged_enable`` clear, every tagged hit is ignored and
 the base counter predicts. Folds, checkpoints and metadata are written as
-usual, with no provider recorded.
+usual, with no provider recorded. Allocation candidates still count the
+partition's own hits.
 
 Update
 ------
@@ -342,7 +343,9 @@ prediction every cycle. The update therefore reads the metadata row and
 every partition's checkpoint row of that ID, recomputes each table's index
 and tags from the checkpointed folds, and writes with bit masks. For each
 executed slot s, with provider P (counter c, useful u), alternate direction
-a, base counter b and outcome x, all as seen at prediction time:
+a, base counter b and outcome x, all as seen at prediction time (a slot in
+``upd_slot_valid`` outside the block's mask is trained as if it had been
+valid):
 
 * With a provider, its whole 16-bit entry is written: the recomputed tag,
   the counter c moved one step towards x (saturating at 0 and 7), and the
@@ -367,7 +370,8 @@ at the edge that ends cycle a+6 (a+7 when a flush was accepted in the same
 cycle, because the flush takes the read port first).
 
 With the control bit ``update_enable`` clear, updates are accepted and
-counted but write nothing.
+counted in ``UPDATE_COUNT`` and ``MISPREDICT_COUNT`` but write nothing, so
+``ALLOC_COUNT`` does not count.
 
 With the control bit ``alloc_disable`` set, a mispredicted update allocates
 no entry: no allocation write reaches a partition and ``ALLOC_COUNT`` does
@@ -444,7 +448,13 @@ write. The step takes one update slot: ``upd_ready`` is low for that cycle.
 A step that falls due in the cycle after an update and a flush were
 accepted together, whose slot belongs to the delayed update, is taken one
 cycle later, and the next step keeps the period. A full pass over the tables
-takes 128 steps.
+takes 128 steps. The row pointer is 0 after a core reset and keeps its place
+while aging is off. A step takes the update slot of the cycle in which
+``upd_ready`` is low for it, and its write lands where the writes of an
+update accepted in that cycle would. Steps are counted only while aging is
+on and the clearing walk is over. The first step comes one period after
+counting begins, and after a change of ``age_period`` the next step falls
+due within the new period.
 
 Pending-update forwarding (final revision)
 ------------------------------------------
@@ -479,10 +489,10 @@ releases through a synchroniser, so no access completes while the core is in
 reset (review finding R5). The masked acknowledge passes one more ``cfg_clk``
 register before it leaves, so ``cfg_ack`` changes only at a ``cfg_clk`` edge,
 also when the core reset asserts in the middle of an access (review finding
-R20). From release 1.4 the synchronised port reset also enters ``clk``
-through a second synchroniser, and the request counts there only while that
-one is released, so a port reset returns the ``clk`` side to idle even when
-no ``clk`` edge sees ``cfg_req`` low (review finding E9). The register map is
+R20). The synchronised port reset also enters ``clk`` through a second
+synchroniser, and the request counts there only while that one is released,
+so a port reset returns the ``clk`` side to idle even when no ``clk`` edge
+sees ``cfg_req`` low (review finding E9). The register map is
 in the interface specification.
 
 Clocks, resets and test
